@@ -1,0 +1,168 @@
+Units and internal interfaces
+=============================
+
+The top level ``dingle_ed`` has the parameter ``ENGINES`` and contains the units below. Every unit is one
+module in ``rtl/``, and every register of a domain is reset synchronously by that domain's ``rst`` (active
+high), which the reset logic derives from its port (see :doc:`interface`, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``axis_rx``
+     - ``fabric_clk``
+     - stream port registers, packet framing, ``s_axis_tready``
+   * - ``ingress_fifo``
+     - both
+     - 128-word storage on ``sram_128x64`` with a 128-bit flop array for ``tlast``, read into a 4-entry
+       ``cdc_fifo`` towards ``clk``
+   * - ``credit_port``
+     - both
+     - credit and idle messages through a ``cdc_fifo`` to the registered ``in_credit_*`` outputs
+   * - ``dispatcher``
+     - ``clk``
+     - packet decoding, engine state, packet routing, initialization requests, configuration packets, idle
+       messages, engine wake-up
+   * - ``context_init``
+     - ``clk``, gated
+     - slice-type map, configuration buffer, per-table order of initializations and writes, two
+       ``sram_256x64`` init tables, context state computation
+   * - ``engine``
+     - ``clk``, gated
+     - input buffer, bitstream window, arithmetic decoder, context window and two ``sram_256x32`` banks,
+       syntax parser, neighbor store with ``sram_256x64`` line buffer, entry packer
+   * - ``layer_demux``
+     - ``clk``
+     - round robin of engine entries into the two queues
+   * - ``entry_queue``
+     - ``clk``, gated
+     - 512 entries on two ``sram_256x128`` banks, holding register, two-entry output buffer
+   * - ``reset_sync``, ``sync_bit``, ``cdc_fifo``, ``clock_gate``, ``sram_*``
+     - 
+     - wrappers and crossings
+
+Dispatcher to engine
+--------------------
+
+The dispatcher moves the payload words of an engine's packets into its input buffer, one word a cycle. It
+never sends more than the engine's credits allow, so the buffer has no ready signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (engine)
+     - Meaning
+   * - ``pkt_valid``
+     - in
+     - a word this cycle
+   * - ``pkt_data[63:0]``
+     - in
+     - payload word
+   * - ``pkt_head``
+     - in
+     - the word is the slice header (first payload word of a first packet)
+   * - ``pkt_channel[4:0]``
+     - in
+     - channel, with ``pkt_head``
+   * - ``pkt_end``
+     - in
+     - last word of its packet
+   * - ``pkt_slice_last``
+     - in
+     - with ``pkt_end``: the packet closes the slice
+   * - ``pkt_empty``
+     - in
+     - a packet with no payload: ``pkt_end`` is 1 and the data is ignored
+   * - ``credit``
+     - out
+     - pulse: the last word of a packet has left the buffer
+   * - ``done``
+     - out
+     - pulse: the slice has ended, its end entries are queued and its packets are drained
+   * - ``active``
+     - out
+     - the engine has a slice or a buffered word and needs its clock
+   * - ``abort``
+     - in
+     - pulse: end the current slice as aborted (fabric reset)
+
+The dispatcher counts an engine busy from the first packet it forwards until ``done``. When it decodes the
+header of a first packet for an idle engine, it asserts that engine's wake request and holds the packet at
+the FIFO head until the engine's gate enable is registered, so no word reaches a stopped clock. The
+engine's clock stops again when ``active`` falls.
+
+Initialization
+--------------
+
+When the dispatcher forwards the slice header word to an engine, it issues an initialization request in the
+same cycle. Configuration packets go to ``context_init`` word by word. ``context_init`` takes the two kinds in
+the order of the cycles they arrive in, and never in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (context_init)
+     - Meaning
+   * - ``init_req_valid``
+     - in
+     - always accepted
+   * - ``init_req_engine[2:0]``, ``init_req_slice_type``, ``init_req_qp[5:0]``
+     - in
+     - engine and slice header fields
+   * - ``cfg_valid``, ``cfg_ready``
+     - in, out
+     - configuration word handshake; ``cfg_ready`` is low while a complete packet waits in the buffer
+   * - ``cfg_data[63:0]``, ``cfg_head``, ``cfg_end``
+     - in
+     - word, header flag, last word flag
+   * - ``init_wr_en[e]``, ``init_wr_addr[e][7:0]``, ``init_wr_data[e][31:0]``
+     - out
+     - writes of both context banks of engine ``e``, one word a cycle
+   * - ``init_done[e]``
+     - out
+     - pulse after the 256th word; the shared context registers are loaded from words 0 and 1
+   * - ``abort``
+     - in
+     - pulse: cancel every queued or running initialization (fabric reset)
+   * - ``active``
+     - out
+     - work is queued or running
+
+An engine decodes nothing between its slice header and ``init_done``. It does not touch its banks while
+``init_wr_en`` may be written.
+
+Engine to demux to queues
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (engine)
+     - Meaning
+   * - ``entry_valid``, ``entry_ready``
+     - out, in
+     - entry handshake
+   * - ``entry_data[127:0]``
+     - out
+     - the entry with its tag
+   * - ``entry_roi``, ``entry_bg``
+     - out
+     - destination queues; both for header and end entries
+
+``layer_demux`` gives each queue a round robin over the engines. An entry for both queues is taken only in a
+cycle where both queues accept it. Each queue input is ``wr_valid``, ``wr_ready`` and ``wr_data[127:0]``.
+
+Clock gates
+-----------
+
+Every gated unit has one ``clock_gate`` at the root of its tree. The gate's enable is a register on the
+ungated clock, beside the gate, so the unit runs one cycle after its enable is requested. An enable is set
+during its domain's reset and for two cycles after, and otherwise by the unit's ``active`` output and its
+wake request (from the dispatcher for an engine, from ``layer_demux`` for a queue, from the dispatcher for
+``context_init``). The FIFO write side is enabled while either reset is active in the fabric domain, for two
+cycles after, and while a word is offered or stored. The test enable of every gate is ``scan_en``.
