@@ -166,3 +166,31 @@ during its domain's reset and for two cycles after, and otherwise by the unit's 
 wake request (from the dispatcher for an engine, from ``layer_demux`` for a queue, from the dispatcher for
 ``context_init``). The FIFO write side is enabled while either reset is active in the fabric domain, for two
 cycles after, and while a word is offered or stored. The test enable of every gate is ``scan_en``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Behaviour
+   * - ``sram_256x32``, ``sram_256x64``, ``sram_256x128``, ``sram_128x64``
+     - ``clk``, ``ce``, ``we``, ``addr``, ``wdata``, ``rdata``
+     - one access a cycle when ``ce`` is 1: a write when ``we`` is 1, else a read whose ``rdata`` is valid in
+       the next cycle only
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - the kit's integrated clock gate; ``enable`` must come from a register on ``clk``
+   * - ``sync_bit``
+     - ``clk``, ``rst``, ``d``, ``q``
+     - two-register synchronizer
+   * - ``reset_sync``
+     - ``clk``, ``arst_n``, ``scan_mode``, ``rst``
+     - asserted asynchronously and released after two cycles, then two more registers, so ``rst`` (active
+       high) enters and leaves reset on clock edges; in ``scan_mode`` ``rst`` follows the reset port
+   * - ``cdc_fifo``
+     - write side ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_ready``, ``wr_data``; read side ``rd_clk``,
+       ``rd_rst``, ``rd_valid``, ``rd_ready``, ``rd_data``
+     - four entries of registers, Gray-coded pointers through ``sync_bit`` pairs
