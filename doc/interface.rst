@@ -316,7 +316,8 @@ Resets
 Each reset is asserted asynchronously and released synchronously in its own domain. Inside the block, the
 assertion is also synchronized, so every register of a domain enters and leaves reset in the same cycle. A
 reset pulse must last at least 8 cycles of the slower clock (10 ns), so that both domains see an overlap
-when one reset is carried into the other domain.
+when one reset is carried into the other domain. Both clocks must run while either reset is asserted, because every register but
+those of the reset synchronizers is reset synchronously.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a
+concrete failing case, and each fix is now part of the specification. Rows 1 to 14 come from that review and
+rows 15 to 20 from a second reading of the plan. A covering check marked "planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An entry was 128 data bits plus an 11-bit tag, but a queue bank word holds 128 bits. Keeping the
+       11,264 tag bits in flops would cost about 23,000 cells, and the eco2 error bit about 1,000 new flops.
+     - high
+     - An entry is 128 bits, an 11-bit tag above a 117-bit payload, and there are no separate tag ports.
+     - workload (tag of every entry), eco2 sign-off run (cells added, planned)
+   * - 2
+     - A core reset alone left the sender mid-packet with ``s_axis_tvalid`` high, so after release a payload
+       word was taken as a header and could write an init table. The idle credits were also added to the
+       sender's count.
+     - high
+     - ``axis_rx`` keeps its framing through a core reset and drops the rest of a cut packet.
+       ``s_axis_tready`` stays low until the idle messages are sent. An idle message sets the sender's count
+       to two. A non-first packet to an idle engine is dropped.
+     - reset_core
+   * - 3
+     - Freeing an engine returned two credits with the idle flag on top of the per-packet credits, so 16
+       words could be sent to an 8-word buffer, or the FIFO head blocked.
+     - high
+     - The idle message carries no credit, and the sender sets its count to two.
+     - sender model assertions
+   * - 4
+     - Registered root clock gates start closed. The flops behind them saw no edge during reset, so the queue
+       valids stayed unknown, and the first stream word after idle was clocked a cycle late and lost.
+     - high
+     - Root gates are forced open during reset and for two cycles after. The ``axis_rx`` port registers and
+       the credit port stay on the ungated clock, and units are woken one cycle ahead.
+     - four-state reset simulation (planned), idle, reset_fabric, reset_core
+   * - 5
+     - With a registered ``*_q_ready``, the ready pattern 0, 1, 1, 0 delivered one entry twice and lost the
+       next.
+     - high
+     - The ready inputs drive the output buffer enables directly and are the only unregistered inputs.
+     - backpressure
+   * - 6
+     - The bank of the layer flag's context depended on the flag. Decoding the flag from the previous
+       macroblock's bank split one probability model in two, and the bins diverged after the first layer
+       switch. The write-back bypass also matched across banks.
+     - high
+     - The contexts of the layer flag and of the elements before it are shared registers loaded by the
+       initialization. The bypass compares bank and word.
+     - layer_switch
+   * - 7
+     - A 10-word context group loaded as a whole arrived 12 cycles after the request, against 4, and the
+       current and next groups (20 words) did not fit the 16-word window.
+     - high
+     - Per-word valid bits, loading in the parser's order, write-backs only in cycles without a read, and a
+       window sized for one residual category plus the next element's first words.
+     - context-window assertion, workload (``cycles_per_bin``)
+   * - 8
+     - A 40 um east strip could not hold two bank columns with their pin channels (45.4 um) plus about 1,700
+       flops of queue logic.
+     - high
+     - West strip 24 um, tiles 54 um, and an east strip of 54 um whose bank columns face a 20 um channel, with
+       the output registers in the gap between the pairs.
+     - floorplan check, placement run
+   * - 9
+     - A slice whose first and last macroblocks were background left no boundary on the ROI queue, and an
+       eco2 error bit would reach only one queue.
+     - medium
+     - Every slice opens with a header entry and closes with an end entry on both queues, aborted slices
+       too.
+     - workload, truncated, reset_fabric, eco2 sign-off run (planned)
+   * - 10
+     - Configuration writes met initialization reads on the single-port tables. Either an initialization
+       mixed old and new words, or the FIFO head waited up to 1,536 cycles while the other engines starved.
+     - medium
+     - Initializations and table writes are served in order per table. A configuration packet waits in a
+       one-packet buffer beside the slice path. The slice-type map lets both tables serve I slices.
+     - config_live
+   * - 11
+     - After a fabric reset alone a running initialization went on, and the next slice's initialization on
+       the other table wrote the same engine's banks at the same time.
+     - medium
+     - An abort cancels the engine's queued or running initialization and clears its write-back register.
+       An engine never has two initializations.
+     - reset_fabric
+   * - 12
+     - A stock clock tree from the south-center pin to the north corners (312 um) gave 394 to 480 ps of
+       insertion delay, against 380 ps.
+     - medium
+     - An M7 trunk with a wide, double-spaced rule and large buffers, against a written budget of 300 ps.
+     - clock insertion script (planned)
+   * - 13
+     - SRAM power was counted twice. The kit's Liberty already charges about 3 mW per SRAM at 1.11 GHz, and
+       sign-off adds macro powers on top, which gave 117 mW of SRAM load against the assumed 43.5 mW.
+     - medium
+     - Sign-off gets run-time SRAM views with their internal power removed and timing unchanged, and the
+       assumed powers as macro powers.
+     - SRAM view script (planned), IR sign-off run (planned)
+   * - 14
+     - The 256-cycle initialization bounds the slice size. At 1.1 cycles per bin a slice needs about 700
+       bins to average 1.5.
+     - note
+     - The workload states its slices (several channels, mixed I and P, 2,000 bins or more), and the
+       initialization counts in the busy cycles.
+     - workload (``cycles_per_bin``)
+   * - 15
+     - Packets dropped at an idle engine returned no credit. An engine ended a slice while the sender still
+       had two of its packets, the idle message set the count to two, both packets were sent and dropped,
+       and no credit ever returned, so the engine hung.
+     - high
+     - After a slice ends, the engine drains and credits the rest of the slice's packets up to the last one
+       before the idle message is sent. Every dropped packet returns a credit.
+     - drop, reset_core
+   * - 16
+     - Resets were asserted asynchronously into logic with synchronous resets, so registers entered or left
+       reset in different cycles, and an init table word could be overwritten during a reset.
+     - high
+     - Each reset synchronizer's output passes two more registers, so assertion is synchronous too. A reset
+       pulse of at least 8 cycles of the slower clock makes the two domains' resets overlap.
+     - reset_fabric, reset_core, four-state reset simulation (planned)
+   * - 17
+     - A core reset while the stream was idle left the gated FIFO write side unclocked. The write pointer was
+       kept and the read pointer cleared, so old words were read as packets.
+     - high
+     - The FIFO write-side gate is also forced open while the core reset, carried into the fabric domain, is
+       active and for two cycles after.
+     - reset_core
+   * - 18
+     - A table write could overtake the initialization of an earlier slice, because the engine requested it
+       late.
+     - medium
+     - The dispatcher enters the initialization in the per-table order when it forwards the slice's first
+       packet, so stream order decides.
+     - config_live
+   * - 19
+     - An aborted slice could put an end entry on a queue that never got its header, because the header was
+       still waiting at the other, full queue.
+     - medium
+     - Header and end entries are moved into both queues in the same cycle.
+     - reset_fabric, backpressure
+   * - 20
+     - Engines woken by the idle message stayed clocked for their whole idle time, against the idle power
+       limit.
+     - medium
+     - An engine is woken when the dispatcher decodes the header of a slice's first packet, which is held
+       until the engine's gate enable is set. The gate closes again when the engine is idle.
+     - idle, idle-power script (planned)
