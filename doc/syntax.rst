@@ -118,7 +118,8 @@ width, ``x = mb mod W``. The left neighbor A is available if ``x > 0`` and ``mb 
 neighbor B is available if ``mb - W >= first_mb``, and is the macroblock at column ``x`` of the line above,
 which the engine keeps in its line buffer. A skipped neighbor counts as available, with ``mb_type = 0``,
 all coded block pattern bits and coded block flags 0, and zero motion vector differences. A macroblock
-without motion vector differences (skipped or intra) has both components 0.
+without motion vector differences (skipped or intra) has both components 0. A conforming slice ends at
+address 65,535 or before.
 
 Luma 4x4 blocks are numbered 0 to 15 in z-order. Block ``b`` lies in 8x8 quadrant ``b >> 2`` at column
 ``2 (b >> 2 & 1) + (b & 1)`` and row ``2 (b >> 3) + (b >> 1 & 1)``. Chroma AC blocks are numbered 0 to 3 in
@@ -214,7 +215,7 @@ blocks 0 to 3 and Cr AC blocks 0 to 3 if the chroma pattern is 2 (category 2, 15
 3. Levels, from the highest significant position down. With ``gt1`` and ``eq1`` counting earlier levels of the
    block above 1 and equal to 1: prefix bin 0 has increment 0 if ``gt1 > 0``, else ``min(4, 1 + eq1)``.
    Later prefix bins have increment ``5 + min(4, gt1)``. The level is the binarized value plus 1, then its
-   sign bin follows.
+   sign follows as a bypass bin, 1 for negative.
 
 Entries
 -------
@@ -222,11 +223,14 @@ Entries
 An engine emits entries as their fields complete. The entry formats are in :doc:`interface`.
 
 - Header entry, on both queues, at the slice start.
-- Macroblock entry, on the macroblock's layer queue, once its ``mb_qp_delta`` is decoded (or would have been).
+- Macroblock entry, on the macroblock's layer queue, once its ``mb_qp_delta`` is decoded. Without
+  ``mb_qp_delta``, the entry is complete after the layer flag of a skipped macroblock, and after the chroma
+  pattern of any other. Fields of elements that the macroblock does not have are 0.
 - Coefficient entries, on the same queue, for each block whose flag is 1. They carry the levels in decoding
   order, four to an entry, and an entry is emitted when its fourth level's sign is decoded or the block ends.
 - End entry, on both queues, after the ``end_of_slice_flag`` of value 1, or at an abort.
 
 When a slice is truncated, the entries already complete stay, the entry in progress is dropped, and the end
-entries carry the abort flag. The end entry counts the macroblocks whose ``end_of_slice_flag`` was decoded and
+entries carry the abort flag. A slice with fewer than 9 bits is truncated before its first bin and has only
+its header and end entries. The end entry counts the macroblocks whose ``end_of_slice_flag`` was decoded and
 every completed bin of the slice (regular, bypass and terminating).

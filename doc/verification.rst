@@ -9,8 +9,8 @@ sender model that keeps the credit rules, and compares every entry that leaves e
 Case files
 ----------
 
-Each case folder holds two files read by ``$readmemh``. Every line is one hexadecimal word, and a line whose
-top four bits are ``F`` ends the file.
+Each case folder holds two files read by ``$readmemh``. After a first comment line that names the generator,
+every line is one hexadecimal word, and a line whose top four bits are ``F`` ends the file.
 
 ``stream.hex`` lists the stream words of the case, 80 bits a line (20 digits):
 
@@ -31,6 +31,11 @@ top four bits are ``F`` ends the file.
 Packets are listed whole and in a legal stream order. A sender may interleave the packets of different
 slices, but it keeps the order of configuration packets and first packets of slices as listed, and the order
 of each slice's own packets.
+
+Slice numbers 1024 and above mark packets that the block must drop, and ``expected.hex`` has no entries for
+them. The sender keeps such a packet in its listed place among the configuration packets and first packets. It
+sends a packet without ``first`` to an idle engine, and a packet with ``first`` to an engine that still has
+packets of its own slice to come.
 
 ``expected.hex`` lists the entries of each slice in decoding order, 144 bits a line (36 digits):
 
