@@ -130,7 +130,9 @@ Stream packets
 --------------
 
 A packet is one header word and up to four payload words, closed by ``s_axis_tlast``. Words after the fourth
-payload word of a packet are dropped. Header bits 63:62 give the type.
+payload word of a packet are dropped. Header bits 63:62 give the type. The first packet of a slice must carry
+at least the slice header word. Configuration packets take no credit, so ``s_axis_tready`` is also low while
+the ingress FIFO is nearly full.
 
 .. list-table:: Slice data header (type 0)
    :header-rows: 1
@@ -291,6 +293,9 @@ Payload bits 116:114 give the kind. Unused payload bits are 0.
    * - 79:0
      - level ``j`` (0 to 3) in bits ``20j+19:20j``: scan position in the upper 4 bits, signed level in the lower 16
 
+The scan position of a level is its index in the block's significance map, so the positions of a chroma AC
+block run from 0 to 14.
+
 .. list-table:: End entry (kind 7), both queues
    :header-rows: 1
 
@@ -307,8 +312,8 @@ Each queue is a plain valid/ready interface: an entry is transferred in a cycle 
 ``*_q_ready`` are high, and ``*_q_valid`` and ``*_q_data`` hold until then. Every slice opens with a header
 entry and closes with an end entry on each queue, whether or not it has macroblocks of that layer. Entries of
 one slice leave each queue in decoding order. Entries of different slices interleave, and are told apart by
-the tag's engine and channel. A header or end entry is moved into both queues in the same cycle, so a queue
-never holds an end entry of a slice whose header entry is not in it.
+the tag's engine and channel. A header or end entry is taken from its engine for both queues in one cycle, and
+its two copies can enter the queues in different cycles.
 
 Resets
 ------
@@ -329,7 +334,9 @@ those of the reset synchronizers is reset synchronously.
    * - ``fabric_rst_n`` alone
      - Framing, FIFO and credit port cleared. The sender is reset with the fabric.
      - Every active slice is aborted: its queued or running initialization is cancelled, its buffered words
-       are discarded, and its end entries (abort set) are queued after any entry already complete.
+       are discarded, and its end entries (abort set) are queued after any entry already complete. A slice
+       whose end entries are already queued keeps them unchanged, and only its remaining packets are
+       discarded.
      - Entries already queued stay and drain.
    * - ``rst_n`` alone
      - FIFO and credit port cleared. ``axis_rx`` keeps its framing and drops the rest of a packet that the
@@ -340,7 +347,9 @@ those of the reset synchronizers is reset synchronously.
        release.
 
 ``s_axis_tready`` is low from the assertion of either reset until both domains are out of reset and an idle
-message has been sent for every engine. The credit port sends nothing while either domain is in reset. The
+message for every engine has appeared on the credit port. The credit port sends nothing while either domain is
+in reset. Because the assertion is synchronized, the outputs can keep their values for up to 10 ns after a
+reset port falls, and they behave as this section states from then on. The
 init tables and their contents are kept through either reset, and the slice-type map is reset by
 ``rst_n`` only.
 
@@ -390,3 +399,6 @@ An engine's busy cycles for a slice are counted in ``clk`` cycles, from the cycl
 slice's first packet is accepted on the stream to the cycle in which the slice's last end entry leaves a
 queue, initialization included. The workload keeps both queues ready. On the sustained workload the busy
 cycles summed over slices, divided by the bins of those slices, must be at most 1.5.
+
+The sustained workload is the test case ``workload``. It has 30 slices of 2,000 to 4,000 bins (82,851 bins
+in all) from six channels, one in three an I slice, sent in packets of four payload words.

@@ -27,8 +27,8 @@ high), which the reset logic derives from its port (see :doc:`interface`, Resets
        messages, engine wake-up
    * - ``context_init``
      - ``clk``, gated
-     - slice-type map, configuration buffer, per-table order of initializations and writes, two
-       ``sram_256x64`` init tables, context state computation
+     - slice-type map, configuration buffer, and one ``context_init_table`` per init table with its
+       ``sram_256x64``, its order of initializations and writes, and the context state computation
    * - ``engine``
      - ``clk``, gated
      - input buffer, bitstream window, arithmetic decoder, context window and two ``sram_256x32`` banks,
@@ -39,6 +39,9 @@ high), which the reset logic derives from its port (see :doc:`interface`, Resets
    * - ``entry_queue``
      - ``clk``, gated
      - 512 entries on two ``sram_256x128`` banks, holding register, two-entry output buffer
+   * - ``reset_ctrl``
+     - both
+     - a ``reset_sync`` for each reset in each domain, the forcing of the root gate enables
    * - ``reset_sync``, ``sync_bit``, ``cdc_fifo``, ``clock_gate``, ``sram_*``
      - 
      - wrappers and crossings
@@ -94,6 +97,20 @@ header of a first packet for an idle engine, it asserts that engine's wake reque
 the FIFO head until the engine's gate enable is registered, so no word reaches a stopped clock. The
 engine's clock stops again when ``active`` falls.
 
+The ``pkt_*`` signals and ``abort`` pass one register stage between the dispatcher and each engine, and
+``credit`` and ``done`` pass one on the way back. A first packet without payload words is dropped with a
+credit and the engine stays idle. The dispatcher keeps the credits it owes each engine in a counter and hands
+``credit_port`` one message a cycle, serving the engines in turn, and it waits while the port's
+``cdc_fifo`` is full.
+
+When the fabric reset reaches the core domain, the dispatcher drops the packet in progress and raises the
+wake request of every engine and of ``context_init``, and ``abort`` follows one cycle later. An engine that
+was busy stays busy until its ``done``, and every engine gets an idle message once the fabric domain is out
+of reset.
+
+An engine ignores ``abort`` while it has no slice. A busy engine drops every word that reaches it between
+``abort`` and its ``done``, without a credit.
+
 Initialization
 --------------
 
@@ -135,6 +152,18 @@ the order of the cycles they arrive in, and never in the same cycle.
 An engine decodes nothing between its slice header and ``init_done``. It does not touch its banks while
 ``init_wr_en`` may be written.
 
+Each table has its own queue of initializations in request order and serves one at a time. A table packet
+is written once every initialization requested earlier on that table has read the table, and later
+initializations on that table wait until the write is done. A slice-type map packet takes effect in the
+cycle after its last word, so a request in that cycle already uses the new map. If a request and the last
+word of a configuration packet meet in one cycle, the request counts as the earlier one.
+
+An initialization writes words 0 to 255 in consecutive cycles, the first one 7 cycles after the request when
+the table is free, and ``init_done[e]`` is high in the cycle after word 255. ``cfg_ready`` is low during
+reset and from the cycle after the last word of a table packet until the packet is written. ``abort`` also
+cancels a request of the same cycle and drops a configuration packet whose last word has not been taken. A
+complete table packet is still written.
+
 Engine to demux to queues
 -------------------------
 
@@ -157,6 +186,36 @@ Engine to demux to queues
 ``layer_demux`` gives each queue a round robin over the engines. An entry for both queues is taken only in a
 cycle where both queues accept it. Each queue input is ``wr_valid``, ``wr_ready`` and ``wr_data[127:0]``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (layer_demux)
+     - Meaning
+   * - ``roi_wr_valid``, ``roi_wr_ready``, ``roi_wr_data[127:0]``
+     - out, in, out
+     - ROI queue input
+   * - ``bg_wr_valid``, ``bg_wr_ready``, ``bg_wr_data[127:0]``
+     - out, in, out
+     - background queue input
+   * - ``roi_wake``, ``bg_wake``
+     - out
+     - wake request of each queue's clock gate
+
+``layer_demux`` holds one entry of each engine in a register, and ``entry_ready`` is low while that register
+is full, so an engine can hand over an entry every second cycle. Header and end entries have a round robin
+of their own and go ahead of entries for one queue. Their two copies are taken in the same cycle, and each
+copy enters its queue as soon as that queue is ready. A wake request is high while the demux holds an entry
+for the queue, which covers every cycle with ``wr_valid``.
+
+One more register stage of one entry lies between each engine and ``layer_demux``. Its ``entry_ready`` is
+also low while it is full, so the rate stays one entry every second cycle.
+
+``entry_queue`` takes an entry while fewer than 512 entries wait behind its two-entry output buffer, so it
+holds up to 514. ``wr_ready`` is a register, so it rises one cycle after a place is freed. An entry written in cycle
+``t`` is on ``q_data`` in cycle ``t + 3`` at the earliest, and with ``q_ready`` held high the queue passes
+one entry a cycle. Its ``active`` output is high while it stores an entry.
+
 Clock gates
 -----------
 
@@ -166,6 +225,10 @@ during its domain's reset and for two cycles after, and otherwise by the unit's 
 wake request (from the dispatcher for an engine, from ``layer_demux`` for a queue, from the dispatcher for
 ``context_init``). The FIFO write side is enabled while either reset is active in the fabric domain, for two
 cycles after, and while a word is offered or stored. The test enable of every gate is ``scan_en``.
+
+The FIFO write side makes a read in a cycle with no write when a word is stored and the crossing has room,
+and not in the cycle after a read, so a word read from the macro always fits the crossing. ``s_axis_tready``
+falls when 124 words are stored, because four more can still be on their way from the port.
 
 Wrappers
 --------
