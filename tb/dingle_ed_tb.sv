@@ -1,0 +1,432 @@
+module dingle_ed_tb;
+
+  localparam int ENGINES = 6;
+  localparam real FABRIC_PERIOD_NS = 1.25;
+  localparam int ERROR_LIMIT = 20;
+  localparam int QUIET_LIMIT = 30000;
+
+  string test_name;
+  string case_name;
+  int unsigned seed;
+  int reset_at;
+  int top_errors = 0;
+  bit finishing = 0;
+
+  logic clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  logic [63:0] s_axis_tdata;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic in_credit_valid;
+  logic [2:0] in_credit_engine;
+  logic in_credit_idle;
+  logic [127:0] roi_q_data;
+  logic roi_q_valid;
+  logic roi_q_ready;
+  logic [127:0] bg_q_data;
+  logic bg_q_valid;
+  logic bg_q_ready;
+  logic [15:0] scan_out;
+
+  // test controls
+  logic checks_on = 1'b0;
+  logic hold_starts = 1'b0;
+  logic pause = 1'b0;
+  logic [3:0] first_engine = 4'hf;
+  logic [7:0] gap_percent = 8'd0;
+  logic [7:0] junk_percent = 8'd0;
+  logic vary_ready = 1'b0;
+  logic close_aborted = 1'b0;
+  logic report = 1'b0;
+  logic idle_window = 1'b0;
+
+  logic start_mark;
+  logic [10:0] start_slice;
+  logic mid_packet;
+  logic [63:0] next_data;
+  logic configured;
+  logic sender_done;
+  int free_engines;
+  int sender_errors;
+  int entries;
+  int open_slices;
+  int missing_slices;
+  logic [63:0] busy_total;
+  logic [63:0] bin_total;
+  int scoreboard_errors;
+
+  dingle_ed dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fabric_clk       (fabric_clk),
+    .fabric_rst_n     (fabric_rst_n),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .in_credit_valid  (in_credit_valid),
+    .in_credit_engine (in_credit_engine),
+    .in_credit_idle   (in_credit_idle),
+    .roi_q_data       (roi_q_data),
+    .roi_q_valid      (roi_q_valid),
+    .roi_q_ready      (roi_q_ready),
+    .bg_q_data        (bg_q_data),
+    .bg_q_valid       (bg_q_valid),
+    .bg_q_ready       (bg_q_ready),
+    .scan_en          (1'b0),
+    .scan_mode        (1'b0),
+    .scan_in          (16'd0),
+    .scan_out         (scan_out)
+  );
+
+  stream_sender #(
+    .ENGINES (ENGINES)
+  ) sender (
+    .fabric_clk       (fabric_clk),
+    .fabric_rst_n     (fabric_rst_n),
+    .rst_n            (rst_n),
+    .seed             (seed),
+    .gap_percent      (gap_percent),
+    .junk_percent     (junk_percent),
+    .hold_starts      (hold_starts),
+    .pause            (pause),
+    .first_engine     (first_engine),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .in_credit_valid  (in_credit_valid),
+    .in_credit_engine (in_credit_engine),
+    .in_credit_idle   (in_credit_idle),
+    .start_mark       (start_mark),
+    .start_slice      (start_slice),
+    .mid_packet       (mid_packet),
+    .next_data        (next_data),
+    .configured       (configured),
+    .done             (sender_done),
+    .free_engines     (free_engines),
+    .errors           (sender_errors)
+  );
+
+  entry_scoreboard #(
+    .ENGINES (ENGINES)
+  ) scoreboard (
+    .clk            (clk),
+    .fabric_clk     (fabric_clk),
+    .rst_n          (rst_n),
+    .fabric_rst_n   (fabric_rst_n),
+    .checks_on      (checks_on),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .start_mark     (start_mark),
+    .start_slice    (start_slice),
+    .roi_q_data     (roi_q_data),
+    .roi_q_valid    (roi_q_valid),
+    .roi_q_ready    (roi_q_ready),
+    .bg_q_data      (bg_q_data),
+    .bg_q_valid     (bg_q_valid),
+    .bg_q_ready     (bg_q_ready),
+    .close_aborted  (close_aborted),
+    .report         (report),
+    .entries        (entries),
+    .open_slices    (open_slices),
+    .missing_slices (missing_slices),
+    .busy_total     (busy_total),
+    .bin_total      (bin_total),
+    .errors         (scoreboard_errors)
+  );
+
+  queue_ready roi_ready (
+    .clk   (clk),
+    .seed  (seed ^ 32'h5bd1e995),
+    .vary  (vary_ready),
+    .ready (roi_q_ready)
+  );
+
+  queue_ready bg_ready (
+    .clk   (clk),
+    .seed  (seed ^ 32'h27d4eb2f),
+    .vary  (vary_ready),
+    .ready (bg_q_ready)
+  );
+
+  // Each clk edge is placed from the start of time, so rounding to the time step does not add up and the
+  // mean period is the one asked for.
+  initial begin
+    real period_ns;
+    longint edges;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9009;
+    edges = 0;
+    forever begin
+      edges++;
+      #(real'(edges) * period_ns / 2.0 - $realtime) clk = ~clk;
+    end
+  end
+
+  // the fabric clock starts at an odd phase so edges rarely meet the core clock
+  initial begin
+    #0.37;
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  task automatic fail(input string message);
+    $display("ERROR %0.1f ns bench: %s", $realtime, message);
+    top_errors++;
+  endtask
+
+  // fabric side during and after resets
+  int fabric_reset_age = 0;
+  bit [7:0] idle_mask = '0;
+  bit ready_seen = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (!rst_n || !fabric_rst_n) begin
+      fabric_reset_age++;
+      idle_mask = '0;
+      ready_seen = 1'b0;
+    end else begin
+      fabric_reset_age = 0;
+    end
+
+    if (checks_on && fabric_reset_age >= 8) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not low in reset");
+      if (in_credit_valid !== 1'b0)
+        fail("credit message in reset");
+    end else if (checks_on && fabric_reset_age == 0) begin
+      if ($isunknown({s_axis_tready, in_credit_valid}))
+        fail("unknown value on s_axis_tready or in_credit_valid");
+      if (in_credit_valid === 1'b1 && in_credit_idle === 1'b1 && !$isunknown(in_credit_engine))
+        idle_mask[in_credit_engine] = 1'b1;
+      if (s_axis_tready === 1'b1 && idle_mask[ENGINES-1:0] != '1)
+        fail($sformatf("s_axis_tready high after reset before idle messages for every engine (%b)", idle_mask));
+      if (s_axis_tready === 1'b1 && !ready_seen) begin
+        ready_seen = 1'b1;
+        if (s_axis_tvalid !== 1'b1)
+          fail("no word offered in the first ready cycle after reset");
+      end
+    end
+
+    if (idle_window) begin
+      if (in_credit_valid !== 1'b0)
+        fail("credit message while the block is idle");
+      if (s_axis_tready !== 1'b1)
+        fail("s_axis_tready low while the block is idle");
+    end
+  end
+
+  // queues during a core reset and while idle
+  int core_reset_age = 0;
+  int quiet_cycles = 0;
+  int last_entries = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_reset_age++;
+    else
+      core_reset_age = 0;
+
+    if (checks_on && core_reset_age >= 12 && (roi_q_valid !== 1'b0 || bg_q_valid !== 1'b0))
+      fail("queue valid is not low in core reset");
+    if (checks_on && core_reset_age == 0 && $isunknown({roi_q_valid, bg_q_valid}))
+      fail("unknown value on roi_q_valid or bg_q_valid");
+    if (idle_window && (roi_q_valid !== 1'b0 || bg_q_valid !== 1'b0))
+      fail("queue entry while the block is idle");
+
+    // watchdog on progress
+    if (entries != last_entries || s_axis_tvalid && s_axis_tready || idle_window)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+    last_entries = entries;
+    if (checks_on && quiet_cycles == QUIET_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles", QUIET_LIMIT));
+      finish_run();
+    end
+    if (top_errors + sender_errors + scoreboard_errors >= ERROR_LIMIT && !finishing) begin
+      $display("NOTE %0d errors, stopping", ERROR_LIMIT);
+      finish_run();
+    end
+  end
+
+  initial begin
+    int timeout_us;
+    if (!$value$plusargs("timeout_us=%d", timeout_us))
+      timeout_us = 400;
+    #(timeout_us * 1000.0);
+    fail($sformatf("watchdog: the run took more than %0d us", timeout_us));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    if (finishing)
+      return;
+    finishing = 1'b1;
+    report = 1'b1;
+    repeat (2) @(posedge clk);
+    total = top_errors + sender_errors + scoreboard_errors;
+    $display("RESULT test %s, case %s: %0d entries, %0d slices open, %0d slices missing, %0d bins, %0d busy cycles",
+             test_name, case_name, entries, open_slices, missing_slices, bin_total, busy_total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL with %0d errors", total);
+    end
+  endtask
+
+  task automatic wait_mid_packet(input bit header_like);
+    do begin
+      @(posedge fabric_clk);
+      #0.1;
+    end while (!(mid_packet && free_engines < ENGINES &&
+                 (!header_like || next_data[63:62] == 2'd0 && next_data[61:59] < ENGINES && !next_data[53])));
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (12) @(posedge fabric_clk);
+    checks_on = 1'b1;
+    repeat (8) @(posedge fabric_clk);
+    #0.31 fabric_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+  endtask
+
+  task automatic idle_sequence();
+    do
+      @(posedge fabric_clk);
+    while (!(configured && free_engines == ENGINES));
+    #1000;
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    idle_window = 1'b1;
+    repeat (3000) @(posedge clk);
+    #0.1 idle_window = 1'b0;
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    hold_starts = 1'b0;
+  endtask
+
+  // The sender pauses inside a packet, and its remaining words arrive after the reset. The cut is placed
+  // where the next word reads as a data header for a real engine, because a packet taken out of its framing
+  // then shows as a stray credit.
+  task automatic core_reset_sequence();
+    wait (entries >= reset_at);
+    wait_mid_packet(1'b1);
+    pause = 1'b1;
+    #0.13 rst_n = 1'b0;
+    $display("NOTE %0.1f ns: rst_n asserted after %0d entries", $realtime, entries);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 rst_n = 1'b1;
+    pause = 1'b0;
+  endtask
+
+  task automatic fabric_reset_sequence();
+    int quiet;
+    logic [2:0] engine;
+
+    // shortly after a slice start, while its initialization runs
+    wait (entries >= reset_at);
+    do
+      @(posedge fabric_clk);
+    while (!(start_mark && s_axis_tvalid && s_axis_tready));
+    engine = s_axis_tdata[61:59];
+    repeat (60) @(posedge fabric_clk);
+    wait_mid_packet(1'b0);
+    #0.13 fabric_rst_n = 1'b0;
+    hold_starts = 1'b1;
+    first_engine = {1'b0, engine};
+    $display("NOTE %0.1f ns: fabric_rst_n asserted after %0d entries, engine %0d initializing", $realtime, entries,
+             engine);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 fabric_rst_n = 1'b1;
+
+    // aborted slices drain before new slices start
+    do
+      @(posedge fabric_clk);
+    while (free_engines != ENGINES);
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge clk);
+      quiet = (roi_q_valid || bg_q_valid) ? 0 : quiet + 1;
+    end
+    @(negedge clk) close_aborted = 1'b1;
+    @(negedge clk) close_aborted = 1'b0;
+    hold_starts = 1'b0;
+    do
+      @(posedge fabric_clk);
+    while (!(start_mark && s_axis_tvalid && s_axis_tready));
+    #0.1 first_engine = 4'hf;
+  endtask
+
+  initial begin
+    int value;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = 100;
+
+    case (test_name)
+      "backpressure": begin
+        vary_ready = 1'b1;
+        gap_percent = 8'd10;
+      end
+      "config_live", "reset_fabric", "reset_core": gap_percent = 8'd5;
+      "layer_switch", "truncated": gap_percent = 8'd20;
+      "drop": begin
+        gap_percent = 8'd10;
+        junk_percent = 8'd15;
+      end
+      "idle": hold_starts = 1'b1;
+      default: ;
+    endcase
+    if ($value$plusargs("gaps=%d", value))
+      gap_percent = 8'(value);
+    if ($value$plusargs("junk=%d", value))
+      junk_percent = 8'(value);
+    if ($value$plusargs("vary_ready=%d", value))
+      vary_ready = value != 0;
+
+    #1;
+    if (sender_errors + scoreboard_errors != 0)
+      finish_run();
+
+    power_on_reset();
+    case (test_name)
+      "idle": idle_sequence();
+      "reset_core": core_reset_sequence();
+      "reset_fabric": fabric_reset_sequence();
+      default: ;
+    endcase
+
+    // every slice decoded and every credit back
+    forever begin
+      @(posedge clk);
+      if (sender_done && open_slices == 0) begin
+        repeat (400) @(posedge clk);
+        if (sender_done && open_slices == 0)
+          break;
+      end
+    end
+    if (missing_slices != 0)
+      fail($sformatf("%0d slices of the case were never decoded completely", missing_slices));
+    if (bin_total != 0) begin
+      if (test_name == "workload")
+        $display("FIGURE cycles_per_bin %0.3f", real'(busy_total) / real'(bin_total));
+    end
+    finish_run();
+  end
+
+endmodule
