@@ -1,0 +1,130 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build/dingle_ed
+DESIGN_JSON ?= design.json
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+include flow/config.mk
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc constraints/crossings.sdc
+SYNTH_NETLIST = $(BUILD)/synth/synth.v
+
+# stages rerun when the content of an input changes, not its date. Each input is represented by a hash
+# file that is rewritten only when the hash differs.
+H = $(BUILD)/hash
+stamps = $(addprefix $(H)/,$(1))
+$(H)/%: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+define settings
+$(H)/vars/$(1): FORCE
+	@mkdir -p $$(@D)
+	@echo '$(foreach name,$(2),$(name)=$($(name)))' | cmp -s - $$@ || echo '$(foreach name,$(2),$(name)=$($(name)))' > $$@
+endef
+$(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_KEEP_UNITS))
+$(eval $(call settings,floorplan,TOP DONT_USE SLVT_CELLS CELL_LEFS MACRO_LEFS SLOW_LIBS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP TAP_DISTANCE SCAN_TWINS))
+$(eval $(call settings,scan,SCAN_TWINS SCAN_EXCLUDE))
+$(eval $(call settings,grid,BUMP_PITCH))
+$(eval $(call settings,place,PLACE_DENSITY DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call settings,stitch,SCAN_CHAINS SYNC_FIRST_STAGE))
+$(eval $(call settings,clock_tree,CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN DONT_USE FAST_LIBS))
+$(eval $(call settings,route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN))
+$(eval $(call settings,finish,FILL_CELLS))
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SLVT_CELLS SCAN_TWINS TOP BUILD
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP
+export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
+export TAP_DISTANCE SCAN_CHAINS SCAN_EXCLUDE SYNC_FIRST_STAGE BUMP_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+include tools/tools.mk
+
+layout = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+common = flow/common.tcl $(SDC_FILES)
+
+.PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
+.PHONY: equiv-final views picture check-floorplan early ci clean FORCE
+all: views picture
+
+synth: $(SYNTH_NETLIST)
+equiv: $(BUILD)/equiv/pass
+equiv-final: $(BUILD)/equiv_final/pass
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+grid: $(BUILD)/grid.odb
+global_place: $(BUILD)/global_place.odb
+stitch: $(BUILD)/stitched.odb
+place: $(BUILD)/placed.odb
+clock_tree: $(BUILD)/cts.odb
+global_route: $(BUILD)/groute.odb
+detail_route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib $(BUILD)/views/$(TOP).gds
+picture: $(BUILD)/placed.png
+
+$(BUILD)/floorplan.odb: $(call stamps,flow/floorplan.tcl $(common) $(SYNTH_NETLIST)) $(H)/vars/floorplan
+	$(call layout,floorplan)
+
+$(BUILD)/scan.odb: $(call stamps,flow/scan_swap.tcl $(common) $(BUILD)/floorplan.odb) $(H)/vars/scan
+	$(call layout,scan_swap)
+
+$(BUILD)/grid.odb: $(call stamps,flow/grid.tcl $(common) $(BUILD)/scan.odb) $(H)/vars/grid
+	$(call layout,grid)
+
+$(BUILD)/global_place.odb: $(call stamps,flow/global_place.tcl $(common) $(BUILD)/grid.odb) $(H)/vars/place
+	$(call layout,global_place)
+
+$(BUILD)/stitched.odb: $(call stamps,flow/scan_stitch.tcl $(common) $(BUILD)/global_place.odb) $(H)/vars/stitch
+	$(call layout,scan_stitch)
+
+$(BUILD)/placed.odb: $(call stamps,flow/detail_place.tcl $(common) $(BUILD)/stitched.odb) $(H)/vars/place
+	$(call layout,detail_place)
+
+$(BUILD)/cts.odb: $(call stamps,flow/clock_tree.tcl $(common) $(BUILD)/placed.odb) $(H)/vars/clock_tree
+	$(call layout,clock_tree)
+
+$(BUILD)/groute.odb: $(call stamps,flow/global_route.tcl $(common) $(BUILD)/cts.odb) $(H)/vars/route
+	$(call layout,global_route)
+
+$(BUILD)/routed.odb: $(call stamps,flow/detail_route.tcl $(common) $(BUILD)/groute.odb) $(H)/vars/route
+	$(call layout,detail_route)
+
+$(BUILD)/final.odb: $(call stamps,flow/finish.tcl $(common) $(BUILD)/routed.odb) $(H)/vars/finish
+	$(call layout,finish)
+
+$(BUILD)/final.gds: $(call stamps,scripts/gds_merge.py $(BUILD)/final.odb)
+	CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/final.def $@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+$(BUILD)/views/$(TOP)_%.lib: $(call stamps,flow/views.tcl $(common) $(BUILD)/final.odb)
+	mkdir -p $(@D) && VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+$(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(BUILD)/placed.png: $(call stamps,scripts/picture.tcl $(BUILD)/placed.odb)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE=$@ \
+		openroad -exit -no_splash -threads $(THREADS) scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+check-floorplan: $(BUILD)/placed.odb
+	python3 checks/check_floorplan.py --floorplan $(BUILD)/scan.def --placed $(BUILD)/placed.def \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --settings flow/config.mk
+
+# sign-off
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) final equiv-final check-floorplan early
+
+clean:
+	rm -rf $(BUILD)
