@@ -424,8 +424,11 @@ module engine (
           if ((last_seen || last_gone || discard) && buffer_empty && entry_count == 2'd0)
             state <= S_DONE;
         end
-        default: begin
+        S_DONE: begin
           done <= 1'b1;
+          state <= S_IDLE;
+        end
+        default: begin
           state <= S_IDLE;
         end
       endcase
