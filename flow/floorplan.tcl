@@ -211,7 +211,7 @@ set east_strip [expr {$right - $::env(EAST_STRIP)}]
 set_io_pin_constraint -pin_names [get_ports {s_axis_* in_credit_* fabric_clk fabric_rst_n}] -region left:$bottom-$west_pins_top
 set_io_pin_constraint -pin_names [get_ports $west_scan] -region bottom:$left-$tile_left
 set_io_pin_constraint -pin_names [get_ports $east_scan] -region bottom:$east_strip-$right
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
 
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

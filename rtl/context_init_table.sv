@@ -1,5 +1,5 @@
 module context_init_table #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 4
 ) (
   input  logic        clk,
   input  logic        rst,

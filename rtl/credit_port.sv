@@ -1,5 +1,5 @@
 module credit_port #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 4
 ) (
   input  logic       clk,
   input  logic       rst,

@@ -1,5 +1,5 @@
 module dingle_ed #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

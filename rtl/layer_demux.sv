@@ -1,5 +1,5 @@
 module layer_demux #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 4
 ) (
   input  logic                      clk,
   input  logic                      rst,

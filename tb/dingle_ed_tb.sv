@@ -1,6 +1,6 @@
 module dingle_ed_tb;
 
-  localparam int ENGINES = 6;
+  localparam int ENGINES = 4;
   localparam real FABRIC_PERIOD_NS = 1.25;
   localparam int ERROR_LIMIT = 20;
   localparam int QUIET_LIMIT = 30000;

@@ -1,5 +1,5 @@
 module entry_scoreboard #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 4
 ) (
   input  logic         clk,
   input  logic         fabric_clk,

@@ -1,5 +1,5 @@
 module stream_sender #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 4
 ) (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
