@@ -353,6 +353,11 @@ reset port falls, and they behave as this section states from then on. The
 init tables and their contents are kept through either reset, and the slice-type map is reset by
 ``rst_n`` only.
 
+With ``scan_mode`` high and ``scan_en`` low, the reset ports drive the synchronous resets directly instead of
+through the synchronizers, and the block otherwise works as in functional mode. The outputs then take their
+reset values by the third edge of their clock after a reset port falls, and every register leaves reset at
+the first edge of its clock after the port rises.
+
 Requests that meet
 ------------------
 

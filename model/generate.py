@@ -4,8 +4,8 @@ import random
 import sys
 
 from decoder import (PACKET_CONFIG, PACKET_SLICE, QUEUE_BACKGROUND, QUEUE_ROI, SLICE_I, SLICE_P,
-                     STRAY_SLICE, BlockModel, Packet, expected_lines, read_expected, read_stream,
-                     stream_lines)
+                     STRAY_SLICE, BlockModel, Packet, decode_slice, expected_lines, read_expected,
+                     read_stream, stream_lines)
 from encoder import Knobs, encode_slice
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -88,7 +88,8 @@ class Case:
     # slices
 
     def add_slice(self, slice_type, qp, width, first_mb, channel, bins=None, macroblocks=None, knobs=None,
-                  packet_words=4, cut=None, empty_last=False, overlong=None, hold=None, later_channel=None):
+                  packet_words=4, cut=None, empty_last=False, overlong=None, hold=None, later_channel=None,
+                  trailing=0):
         number = len(self.slices)
         table = self.tables[self.map >> slice_type & 1]
         if None in table:
@@ -139,7 +140,16 @@ class Case:
                 chunk = chunk + [0xFFFFFFFFFFFFFFFF, 0x5555AAAA5555AAAA]
                 notes.append("its packet %d (from 0) carries 2 words past the fourth payload word" % index)
             tagged = channel if first or later_channel is None else later_channel
+            last = last and not trailing
             packets.append(Packet(PACKET_SLICE, number, [slice_packet_header(tagged, first, last)] + chunk))
+
+        # full packets after the end of the slice, which the engine discards with their credits
+        for index in range(trailing):
+            last = int(index == trailing - 1)
+            chunk = [self.rng.getrandbits(64) for _ in range(4)]
+            packets.append(Packet(PACKET_SLICE, number, [slice_packet_header(channel, 0, last)] + chunk))
+        if trailing:
+            notes.append("%d packets of random words follow its end_of_slice_flag" % trailing)
 
         record = Slice(number, encoder, words, packets, notes)
         self.slices.append(record)
@@ -304,31 +314,52 @@ def config_live():
     case.set_map(0b10)
     replacement = [random_table(random.Random(TABLE_SEED + 10 + number)) for number in range(2)]
 
+    # A slice of one short packet is followed at once by a rewrite of the words that its initialization reads
+    # first. The new words must change its decoding, or the case could not tell the order.
+    for slice_type in (SLICE_I, SLICE_P):
+        table = case.map >> slice_type & 1
+        record = case.add_slice(slice_type, 30, 45, 12, 20 + slice_type, macroblocks=4,
+                                knobs=Knobs(quadrant=0.0, chroma=(1.0, 0.0, 0.0)))
+        if len(record.packets) != 1:
+            raise ValueError("config_live: slice %d does not fit one packet" % record.number)
+        rewritten = replacement[table][:2] + case.tables[table][2:]
+        header = record.packets[0].payload[0]
+        if decode_slice(header, record.words, rewritten, 20 + slice_type).entries == record.entries:
+            raise ValueError("config_live: the rewrite does not change slice %d" % record.number)
+        first = len(case.packets)
+        case.write_table(table, 0, replacement[table][:2])
+        case.notes.append("packet %d, right after slice %d, which is one packet: table %d words 0 and 1 rewritten "
+                          "while that slice still needs the old words" % (first, record.number, table))
+
     def slices(count):
         for _ in range(count):
             slice_type = SLICE_I if case.rng.random() < 0.4 else SLICE_P
             case.add_slice(slice_type, case.uniform(24, 36), 45, case.uniform(0, 200), case.uniform(0, 31),
                            bins=case.uniform(700, 1500))
 
+    def between():
+        return "between the first packets of slices %d and %d" % (len(case.slices) - 1, len(case.slices))
+
     slices(6)
     first = len(case.packets)
     case.write_table(0, 0, replacement[0][:64])
     case.write_table(1, 2, replacement[1][2:50])
     case.set_map(0b01)
-    case.notes.append("packets %d to %d, between the first packets of slices 5 and 6: table 0 words 0 to "
-                      "63 and table 1 words 2 to 49 rewritten, map set to 01" % (first, len(case.packets) - 1))
+    case.notes.append("packets %d to %d, %s: table 0 words 0 to 63 and table 1 words 2 to 49 rewritten, map set "
+                      "to 01" % (first, len(case.packets) - 1, between()))
     slices(6)
     first = len(case.packets)
     case.write_table(1, 16, replacement[1][16:48])
     case.set_map(0b11)
-    case.notes.append("packets %d to %d, between the first packets of slices 11 and 12: table 1 words 16 "
-                      "to 47 rewritten, map set to 11" % (first, len(case.packets) - 1))
+    case.notes.append("packets %d to %d, %s: table 1 words 16 to 47 rewritten, map set to 11"
+                      % (first, len(case.packets) - 1, between()))
     slices(4)
     return case
 
 
 def truncated():
-    case = Case("truncated", 106, "slices cut short in the bitstream and last packets without payload")
+    case = Case("truncated", 106, "slices cut short in the bitstream, last packets without payload, and slices "
+                "that end two packets early")
     case.load_tables()
     case.set_map(0b10)
     case.add_slice(SLICE_P, 30, 20, 5, 7, bins=1500, cut=("macroblock", 0.6))
@@ -339,6 +370,13 @@ def truncated():
     case.add_slice(SLICE_I, 30, 20, 60, 9, bins=400, cut=("words", 1))
     case.add_slice(SLICE_P, 30, 20, 10, 10, bins=900, cut=("macroblock", 0.99))
     case.add_slice(SLICE_I, 31, 20, 0, 10, bins=800)
+    for number in range(4):
+        case.add_slice((SLICE_P, SLICE_I)[number % 2], 29 + number, 20, 20 * number, 11, bins=500,
+                       cut=("macroblock", 0.5), empty_last=True)
+    for number in range(4):
+        case.add_slice((SLICE_I, SLICE_P)[number % 2], 27 + number, 20, 7 * number, 12, bins=600, trailing=2)
+    case.rules.append("Slices 8 to 15 come in two groups of four, so that a sender that starts slices on the")
+    case.rules.append("engines in turn gives each engine one of each kind.")
     return case
 
 

@@ -35,6 +35,10 @@ module dingle_ed_tb;
   // test controls
   logic checks_on = 1'b0;
   logic hold_starts = 1'b0;
+  logic spread = 1'b0;
+  logic [3:0] reserved = 4'hf;
+  logic roi_hold = 1'b0;
+  logic scan_mode = 1'b0;
   logic pause = 1'b0;
   logic [3:0] first_engine = 4'hf;
   logic [7:0] gap_percent = 8'd0;
@@ -51,6 +55,8 @@ module dingle_ed_tb;
   logic configured;
   logic sender_done;
   int free_engines;
+  int words_since_reset;
+  logic [7:0] free_mask;
   int sender_errors;
   int entries;
   int open_slices;
@@ -78,7 +84,7 @@ module dingle_ed_tb;
     .bg_q_valid       (bg_q_valid),
     .bg_q_ready       (bg_q_ready),
     .scan_en          (1'b0),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_in          (16'd0),
     .scan_out         (scan_out)
   );
@@ -93,6 +99,8 @@ module dingle_ed_tb;
     .gap_percent      (gap_percent),
     .junk_percent     (junk_percent),
     .hold_starts      (hold_starts),
+    .spread           (spread),
+    .reserved         (reserved),
     .pause            (pause),
     .first_engine     (first_engine),
     .s_axis_tdata     (s_axis_tdata),
@@ -109,6 +117,8 @@ module dingle_ed_tb;
     .configured       (configured),
     .done             (sender_done),
     .free_engines     (free_engines),
+    .free_mask        (free_mask),
+    .words_since_reset (words_since_reset),
     .errors           (sender_errors)
   );
 
@@ -145,6 +155,7 @@ module dingle_ed_tb;
     .clk   (clk),
     .seed  (seed ^ 32'h5bd1e995),
     .vary  (vary_ready),
+    .hold  (roi_hold),
     .ready (roi_q_ready)
   );
 
@@ -152,6 +163,7 @@ module dingle_ed_tb;
     .clk   (clk),
     .seed  (seed ^ 32'h27d4eb2f),
     .vary  (vary_ready),
+    .hold  (1'b0),
     .ready (bg_q_ready)
   );
 
@@ -180,6 +192,14 @@ module dingle_ed_tb;
     top_errors++;
   endtask
 
+  // In scan_mode the reset ports reach the synchronous resets directly, so the outputs must follow within
+  // three edges instead of the 10 ns that the synchronizers may take.
+  int fabric_reset_limit;
+  int core_reset_limit;
+
+  assign fabric_reset_limit = scan_mode ? 3 : 8;
+  assign core_reset_limit = scan_mode ? 3 : 12;
+
   // fabric side during and after resets
   int fabric_reset_age = 0;
   bit [7:0] idle_mask = '0;
@@ -194,7 +214,7 @@ module dingle_ed_tb;
       fabric_reset_age = 0;
     end
 
-    if (checks_on && fabric_reset_age >= 8) begin
+    if (checks_on && fabric_reset_age >= fabric_reset_limit) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready is not low in reset");
       if (in_credit_valid !== 1'b0)
@@ -232,7 +252,7 @@ module dingle_ed_tb;
     else
       core_reset_age = 0;
 
-    if (checks_on && core_reset_age >= 12 && (roi_q_valid !== 1'b0 || bg_q_valid !== 1'b0))
+    if (checks_on && core_reset_age >= core_reset_limit && (roi_q_valid !== 1'b0 || bg_q_valid !== 1'b0))
       fail("queue valid is not low in core reset");
     if (checks_on && core_reset_age == 0 && $isunknown({roi_q_valid, bg_q_valid}))
       fail("unknown value on roi_q_valid or bg_q_valid");
@@ -328,8 +348,111 @@ module dingle_ed_tb;
     pause = 1'b0;
   endtask
 
-  task automatic fabric_reset_sequence();
+  task automatic wait_finished();
+    forever begin
+      @(posedge clk);
+      if (sender_done && open_slices == 0) begin
+        repeat (400) @(posedge clk);
+        if (sender_done && open_slices == 0)
+          break;
+      end
+    end
+  endtask
+
+  // A core reset with the stream idle after traffic, when the FIFO write side has stopped its clock and its
+  // pointers are not at 0. The sender then replays the case, which must decode with no stray entry.
+  task automatic idle_core_reset();
+    wait_finished();
+    repeat (100) @(posedge fabric_clk);
+    #0.13 rst_n = 1'b0;
+    $display("NOTE %0.1f ns: rst_n asserted with the stream idle, %0d words since the last reset (%0d mod 128)",
+             $realtime, words_since_reset, words_since_reset % 128);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 rst_n = 1'b1;
+  endtask
+
+  // scan_mode with scan_en low: a fabric reset while idle and a core reset in mid-traffic, each of which
+  // must act within three edges, and the case replayed after each
+  task automatic scan_mode_sequence();
+    int mark;
+    wait_finished();
+    scan_mode = 1'b1;
+    $display("NOTE %0.1f ns: scan_mode set", $realtime);
+    repeat (20) @(posedge fabric_clk);
+    #0.13 fabric_rst_n = 1'b0;
+    $display("NOTE %0.1f ns: fabric_rst_n asserted in scan_mode", $realtime);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 fabric_rst_n = 1'b1;
+
+    mark = entries;
+    wait (entries >= mark + 60);
+    @(posedge fabric_clk);
+    #0.13 rst_n = 1'b0;
+    $display("NOTE %0.1f ns: rst_n asserted in scan_mode after %0d entries", $realtime, entries);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 rst_n = 1'b1;
+  endtask
+
+  // aborted slices drain before new slices start
+  task automatic drain_aborted();
     int quiet;
+    do
+      @(posedge fabric_clk);
+    while (free_engines != ENGINES);
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge clk);
+      quiet = (roi_q_valid || bg_q_valid) ? 0 : quiet + 1;
+    end
+    @(negedge clk) close_aborted = 1'b1;
+    @(negedge clk) close_aborted = 1'b0;
+    hold_starts = 1'b0;
+  endtask
+
+  // A slice starts while the ROI queue is full, so its header entry waits there, and a fabric reset then
+  // aborts it. Its end entries must follow its header on both queues.
+  task automatic full_queue_abort();
+    int quiet;
+    int last_entries;
+    int spare;
+
+    spare = ENGINES - 1;
+    reserved = 4'(spare);
+    wait (free_mask[spare]);
+    roi_hold = 1'b1;
+    $display("NOTE %0.1f ns: roi_q_ready held low, engine %0d kept free", $realtime, spare);
+
+    // everything stops once the queue is full
+    quiet = 0;
+    last_entries = entries;
+    while (quiet < 2000) begin
+      @(posedge clk);
+      quiet = (entries != last_entries || s_axis_tvalid && s_axis_tready) ? 0 : quiet + 1;
+      last_entries = entries;
+    end
+    if (sender_done)
+      fail("the case ended before the ROI queue was full");
+    reserved = 4'hf;
+    first_engine = 4'(spare);
+    do
+      @(posedge fabric_clk);
+    while (!(start_mark && s_axis_tvalid && s_axis_tready));
+    #0.1 first_engine = 4'hf;
+    $display("NOTE %0.1f ns: slice %0d started on engine %0d behind a full roi_q", $realtime, start_slice, spare);
+
+    repeat (600) @(posedge clk);
+    @(posedge fabric_clk);
+    #0.13 fabric_rst_n = 1'b0;
+    hold_starts = 1'b1;
+    $display("NOTE %0.1f ns: fabric_rst_n asserted with roi_q full", $realtime);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 fabric_rst_n = 1'b1;
+    repeat (100) @(posedge clk);
+    roi_hold = 1'b0;
+    drain_aborted();
+  endtask
+
+  task automatic fabric_reset_sequence();
     logic [2:0] engine;
 
     // shortly after a slice start, while its initialization runs
@@ -348,18 +471,7 @@ module dingle_ed_tb;
     repeat (12) @(posedge fabric_clk);
     #0.41 fabric_rst_n = 1'b1;
 
-    // aborted slices drain before new slices start
-    do
-      @(posedge fabric_clk);
-    while (free_engines != ENGINES);
-    quiet = 0;
-    while (quiet < 64) begin
-      @(posedge clk);
-      quiet = (roi_q_valid || bg_q_valid) ? 0 : quiet + 1;
-    end
-    @(negedge clk) close_aborted = 1'b1;
-    @(negedge clk) close_aborted = 1'b0;
-    hold_starts = 1'b0;
+    drain_aborted();
     do
       @(posedge fabric_clk);
     while (!(start_mark && s_axis_tvalid && s_axis_tready));
@@ -384,7 +496,11 @@ module dingle_ed_tb;
         gap_percent = 8'd10;
       end
       "config_live", "reset_fabric", "reset_core": gap_percent = 8'd5;
-      "layer_switch", "truncated": gap_percent = 8'd20;
+      "layer_switch": gap_percent = 8'd20;
+      "truncated": begin
+        gap_percent = 8'd20;
+        spread = 1'b1;
+      end
       "drop": begin
         gap_percent = 8'd10;
         junk_percent = 8'd15;
@@ -406,20 +522,20 @@ module dingle_ed_tb;
     power_on_reset();
     case (test_name)
       "idle": idle_sequence();
-      "reset_core": core_reset_sequence();
-      "reset_fabric": fabric_reset_sequence();
+      "reset_core": begin
+        core_reset_sequence();
+        idle_core_reset();
+      end
+      "reset_fabric": begin
+        fabric_reset_sequence();
+        full_queue_abort();
+        scan_mode_sequence();
+      end
       default: ;
     endcase
 
     // every slice decoded and every credit back
-    forever begin
-      @(posedge clk);
-      if (sender_done && open_slices == 0) begin
-        repeat (400) @(posedge clk);
-        if (sender_done && open_slices == 0)
-          break;
-      end
-    end
+    wait_finished();
     if (missing_slices != 0)
       fail($sformatf("%0d slices of the case were never decoded completely", missing_slices));
     if (bin_total != 0) begin

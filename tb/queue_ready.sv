@@ -2,6 +2,7 @@ module queue_ready (
   input  logic        clk,
   input  logic [31:0] seed,
   input  logic        vary,
+  input  logic        hold,
   output logic        ready
 );
 
@@ -55,7 +56,7 @@ module queue_ready (
       default: next = 1'b1;
     endcase
     step++;
-    ready <= next;
+    ready <= next && !hold;
   end
 
 endmodule

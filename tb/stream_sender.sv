@@ -8,6 +8,8 @@ module stream_sender #(
   input  logic [7:0]  gap_percent,
   input  logic [7:0]  junk_percent,
   input  logic        hold_starts,
+  input  logic        spread,
+  input  logic [3:0]  reserved,
   input  logic        pause,
   input  logic [3:0]  first_engine,
   output logic [63:0] s_axis_tdata,
@@ -24,6 +26,8 @@ module stream_sender #(
   output logic        configured,
   output logic        done,
   output int          free_engines,
+  output logic [7:0]  free_mask,
+  output int          words_since_reset,
   output int          errors
 );
 
@@ -64,6 +68,7 @@ module stream_sender #(
   bit engine_closed [8];
   int stale_next [8];
   int idle_seen;
+  int spread_next;
 
   // packet in flight
   bit sending;
@@ -192,6 +197,8 @@ module stream_sender #(
       stale_next[e] = -1;
     end
     idle_seen = 0;
+    spread_next = 0;
+    words_since_reset = 0;
     sending = 0;
     send_packet = -1;
     present_valid = 0;
@@ -259,6 +266,7 @@ module stream_sender #(
     $display("NOTE %0.1f ns sender: core reset, %0d slices cut, case replayed without table writes", $realtime,
              stale);
     idle_seen = 0;
+    words_since_reset = 0;
     send_closes = 0;
     skip_tables = 1;
     restart_case();
@@ -283,9 +291,16 @@ module stream_sender #(
       return int'(first_engine);
     count = 0;
     for (int e = 0; e < ENGINES; e++)
-      if (can_take(e))
+      if (can_take(e) && e != int'(reserved))
         choices[count++] = e;
     return count == 0 ? -1 : choices[pick(count)];
+  endfunction
+
+  // with spread set, the slices go to the engines in turn, and a slice waits for its engine
+  function automatic int engine_for_slice();
+    if (!spread || first_engine < ENGINES)
+      return free_engine_for_start();
+    return can_take(spread_next) ? spread_next : -1;
   endfunction
 
   function automatic int busy_engine();
@@ -431,8 +446,9 @@ module stream_sender #(
 
     // a free engine takes the next slice first
     if (ordered_next < ordered_count && packet_slice[ordered[ordered_next]] >= 0 && !head_drop && !hold_starts) begin
-      engine = free_engine_for_start();
+      engine = engine_for_slice();
       if (engine >= 0) begin
+        spread_next = (engine + 1) % ENGINES;
         packet = ordered[ordered_next++];
         slice = packet_slice[packet];
         slice_engine[slice] = engine;
@@ -507,6 +523,7 @@ module stream_sender #(
       // transfer
       if (present_valid && s_axis_tready === 1'b1) begin
         stall = 0;
+        words_since_reset++;
         since_config = (send_packet >= 0 && packet_slice[send_packet] < 0) ? 0 : since_config + 1;
         present_valid = 0;
         send_start = 0;
@@ -552,15 +569,20 @@ module stream_sender #(
   task automatic report_status();
     int free;
     bit finished;
+    logic [7:0] mask;
     free = 0;
+    mask = '0;
     finished = fabric_rst_n && !sending && !probe && ordered_next >= ordered_count;
     for (int e = 0; e < ENGINES; e++) begin
-      if (state[e] == FREE)
+      if (state[e] == FREE) begin
         free++;
+        mask[e] = 1'b1;
+      end
       if (state[e] != FREE || outstanding[e] != 0 || stale_next[e] >= 0)
         finished = 0;
     end
     free_engines <= free;
+    free_mask <= mask;
     done <= finished;
     configured <= fabric_rst_n && !sending &&
                   (ordered_next >= ordered_count || packet_slice[ordered[ordered_next]] >= 0);
