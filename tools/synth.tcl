@@ -17,6 +17,8 @@ set_thread_count $::env(THREADS)
 
 # the root clock gates are instantiated, and one whose enable synthesis finds constant would go without this.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# the reset synchronizers' scan bypass cells stay as instantiated, so case analysis on scan_mode cuts them.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_L"]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
