@@ -3,6 +3,7 @@
   "files": [
     "rtl/cabac_tables.sv",
     "macros/ICGx4_ASAP7_75t_L.v",
+    "macros/AO22x1_ASAP7_75t_L.v",
     "macros/fakeram7_128x64.v",
     "macros/fakeram7_256x32.v",
     "macros/fakeram_256x64.v",

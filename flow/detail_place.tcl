@@ -3,6 +3,15 @@ load_stage stitched
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
+
+# a port whose net was rewired by the scan stitch gets a buffer net of a new name; the port's net
+# must carry the port's name, or a netlist written from the layout drives the port twice
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$net getName] ne [$port getName] && [$port getIoType] eq "OUTPUT"} {
+        $net rename [$port getName]
+    }
+}
 estimate_parasitics -placement
 repair_design
 run_hook repair_design

@@ -28,6 +28,20 @@ module reset_sync (
     rst_sync <= rst_delay;
   end
 
-  assign rst = scan_mode ? !arst_n : rst_sync;
+  // the scan bypass is a kit cell, because synthesis otherwise adds a consensus term that joins the reset
+  // port to the functional reset where case analysis on scan_mode cannot cut it
+  logic port_reset;
+  logic functional;
+
+  assign port_reset = !arst_n;
+  assign functional = !scan_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (port_reset),
+    .B1 (functional),
+    .B2 (rst_sync),
+    .Y  (rst)
+  );
 
 endmodule
