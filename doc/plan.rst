@@ -86,8 +86,10 @@ decoder VLSI design and implementation*, chapter 3. The only loop that must clos
 recurrence. It runs from the state, range (9 bits) and offset (9 bits) registers through the rLPS table
 (64 states by 4 quarters, built as logic, with range minus rLPS formed for all four quarters in parallel),
 the comparison with the offset, the MPS or LPS choice, renormalization by a shift amount stored with the
-table, and the state transition. New offset bits come from a 64-bit bitstream window register, whose barrel
-shift and refill from the input buffer run one cycle behind the recurrence.
+table, and the state transition. The offset is held as range minus offset minus 1, so the comparison is one
+of that value with rLPS, and a least probable symbol only shifts it. New offset bits come from a 64-bit
+bitstream window register, whose barrel shift and refill from the input buffer run one cycle behind the
+recurrence.
 
 The next bin's context is selected one cycle ahead for both values of the current bin, and the final 2:1
 choice is the last mux of the loop. When the next context is the current one, the updated state is
@@ -113,7 +115,7 @@ Memories
 --------
 
 Every memory is a single-port macro of the kit (one read or one write a cycle). There are 3 per engine and 7
-shared, so six engines use 25.
+shared, so six engines would use 25 and the four of the built block use 19.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +207,7 @@ Clock gating and scan
 ---------------------
 
 Each engine, ``context_init``, each queue and the FIFO write side has a clock gate at the root of its
-subtree, which makes ten root gates with six engines. A gate's enable is a register placed beside the gate
+subtree, which makes eight root gates with four engines. A gate's enable is a register placed beside the gate
 and clocked from the same early tap, so the enable path has almost a full cycle. The unit runs one cycle
 after its enable is requested. The dispatcher wakes an engine when it decodes the header of a slice's first
 packet and holds that packet at the FIFO head until the engine's enable register is set. The gate closes
@@ -373,7 +375,9 @@ Outline
 
 The core area is the synthesized cell area, counted with scan flops, plus the macro area, divided by the
 starting utilization of 0.56. The core is a rectangle of width to height 1.25, inset about 2 um from the die
-edge. The first estimate below is replaced by the first synthesis.
+edge. The first estimate below, made for six engines, is replaced by the first synthesis. At four engines the
+synthesized cell area with scan flops is 10,983 um2 and the macro area 13,001 um2, so the core is
+231.552 x 185.220 um (:doc:`../runs/02_four_engines`).
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +400,10 @@ The 44% of the core left free takes the taps, the clock tree, hold buffers and t
 Regions
 ~~~~~~~
 
-The regions follow the data flow from west to east. The widths are those of the first outline. The engine
-tiles take what remains between the two strips, (240 - 24 - 54) / 3 = 54 um wide and 192 / 2 = 96 um high.
+The regions follow the data flow from west to east. The engine tiles take what remains between the two
+strips. In the first outline that was (240 - 24 - 54) / 3 = 54 um wide and 192 / 2 = 96 um high for six
+engines. With four engines in two rows of two in the 231.552 x 185.220 um core, a tile is
+(231.6 - 24 - 54) / 2 = 77 um wide and 92.6 um high.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +418,9 @@ tiles take what remains between the two strips, (240 - 24 - 54) / 3 = 54 um wide
        ``context_init`` sit east of the column and in the rest of the strip below it (about 85 um), where
        the stream and credit pins are.
    * - Engine array
-     - 3 x 54 um
-     - Six tiles of 54 x 96 um in two rows of three. The three macros of a tile stand in a row against the
+     - ENGINES / 2 tiles
+     - ``ENGINES`` tiles in two rows, the first half of the engines in the north row from west to east and
+       the rest in the south row. The three macros of a tile stand in a row against the
        north edge (north row) or the south edge (south row), unrotated. The engine's logic fills the tile
        between its macros and the middle of the core.
    * - Middle band
@@ -562,9 +569,13 @@ Size
 ``ENGINES`` is planned at 6 and accepted from 3 to 7. It is set after the first synthesis of the full design
 to the value that brings the block nearest 80,000 instances, counted as the cells of the synthesized netlist
 plus the macros. With E the cells of one engine and S the cells outside the engines, the count is
-S + ENGINES x (E + 3) + 7. At six engines each engine with its share of the shared logic may take about
-13,300 instances. E and S are to be set from the first synthesis. If even three engines give more cells than
-sign-off fits on one machine (about 110,000 in one level), ``ENGINES`` may go below 3.
+S + ENGINES x (E + 3) + 7. If even three engines give more cells than sign-off fits on one machine (about
+110,000 in one level), ``ENGINES`` may go below 3.
+
+The first synthesis at six engines (:doc:`../runs/01_first_synthesis`) gave E = 14,325 and S of about 20,300,
+so 106,285 instances. Four engines give about 77,600 and five about 91,900, so ``ENGINES`` is 4. The
+synthesis at four engines (:doc:`../runs/02_four_engines`) gave 74,311 cells, E = 14,236 and S = 17,367,
+which with the 19 macros makes 74,330 instances. The count of the current netlist is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +605,8 @@ sign-off fits on one machine (about 110,000 in one level), ``ENGINES`` may go be
      - 17,215
      - 5.18
 
-Throughput follows the engine count. Below six engines the block no longer covers the 4 Gbin/s peak. The
+Throughput follows the engine count. Below six engines the block no longer covers the 4 Gbin/s peak. At four
+engines and the measured 1.196 cycles per bin it decodes 4 x 1.11 / 1.196 = 3.7 Gbin/s. The
 engine field of a header has 3 bits, so seven engines remain addressable, and their credited data
 (7 x 2 x 5 = 70 words) still fits the FIFO.
 

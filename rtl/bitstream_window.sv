@@ -23,21 +23,24 @@ module bitstream_window (
   logic        valid_b;
   logic [5:0]  position;
   logic [3:0]  lag;
+  logic [9:0]  lag_select;
 
-  logic [127:0] pair;
-  logic [63:0]  aligned;
-  logic [6:0]   start;
-  logic [8:0]   loaded;
-  logic [8:0]   remaining;
-  logic         shift_word;
-  logic         next_valid_a;
-  logic         next_valid_b;
+  logic [17:0] head;
+  logic [6:0]  start;
+  logic [8:0]  loaded;
+  logic [8:0]  remaining;
+  logic        shift_word;
+  logic        next_valid_a;
+  logic        next_valid_b;
 
   // the previous bin's consumption is applied one cycle late, so the bits of this bin start
-  // lag bits into the aligned window
-  assign pair = {word_a, word_b};
-  assign aligned = pair[127 - position -: 64];
-  assign bits = aligned[7'd63 - {3'd0, lag} -: 9];
+  // lag bits into the head, which holds the 18 bits from the position on. The lag is also kept
+  // one-hot for that select.
+  always_comb begin
+    bits = 9'd0;
+    for (int k = 0; k < 10; k++)
+      bits = bits | ({9{lag_select[k]}} & head[17 - k -: 9]);
+  end
 
   assign start = {1'b0, position} + {3'd0, lag};
   assign loaded = {1'b0, valid_a && valid_b, valid_a && !valid_b, 6'd0};
@@ -79,10 +82,12 @@ module bitstream_window (
       valid_b <= 1'b0;
       position <= 6'd0;
       lag <= 4'd0;
+      lag_select <= 10'd1;
       end_seen <= 1'b0;
     end
     else begin
       lag <= consumed;
+      lag_select <= 10'd1 << consumed;
       position <= start[5:0];
       if (!next_valid_a) begin
         valid_a <= take;
@@ -97,13 +102,22 @@ module bitstream_window (
     end
   end
 
+  // the head is shifted out of the next words, so the bits reach the recurrence straight from
+  // registers
+  logic [63:0]  next_word_a;
+  logic [63:0]  next_word_b;
+  logic [127:0] next_pair;
+  logic [5:0]   head_position;
+
+  assign next_word_a = (take && !next_valid_a) ? head_data : (shift_word ? word_b : word_a);
+  assign next_word_b = (take && next_valid_a) ? head_data : word_b;
+  assign next_pair = {next_word_a, next_word_b};
+  assign head_position = (rst || clear) ? 6'd0 : next_position;
+
   always_ff @(posedge clk) begin
-    if (shift_word)
-      word_a <= word_b;
-    if (take && !next_valid_a)
-      word_a <= head_data;
-    if (take && next_valid_a)
-      word_b <= head_data;
+    word_a <= next_word_a;
+    word_b <= next_word_b;
+    head <= next_pair[127 - head_position -: 18];
   end
 
 endmodule

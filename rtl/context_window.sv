@@ -128,10 +128,22 @@ module context_window (
   assign land_present = word_valid[land_slot] && tag[land_slot] == land_tag;
 
   // a landing never replaces the word of the current context or of a candidate, because that
-  // context's update would then have no home, so such a load is dropped
+  // context's update would then have no home, so such a load is dropped. The candidates are
+  // matched against the occupant of the landing slot, which is known early, to keep the late
+  // candidate index off the tag select.
+  logic       occupant_valid;
+  logic [2:0] occupant_tag;
+  logic       candidate0_occupies;
+  logic       candidate1_occupies;
+
+  assign occupant_valid = word_valid[land_slot];
+  assign occupant_tag = tag[land_slot];
+  assign candidate0_occupies = !shared0 && slot0 == land_slot
+                            && occupant_tag == {candidate0_bank, candidate0_index[7:6]};
+  assign candidate1_occupies = !shared1 && slot1 == land_slot
+                            && occupant_tag == {candidate1_bank, candidate1_index[7:6]};
   assign land_protected = (current_held && current_slot == land_slot)
-                       || (hit0 && slot0 == land_slot)
-                       || (hit1 && slot1 == land_slot);
+                       || (occupant_valid && (candidate0_occupies || candidate1_occupies));
   assign land_accept = land_valid && !land_present && !land_protected;
   assign evict = land_accept && word_valid[land_slot] && word_dirty[land_slot];
 
@@ -140,67 +152,92 @@ module context_window (
   logic evict_possible;
   assign evict_possible = land_valid && !land_present && word_valid[land_slot] && word_dirty[land_slot];
 
-  // load target: a missing current context first, then the list
-  logic [5:0] demand_word;
-  logic       demand_present;
-  logic       demand_flight;
-  logic       demand_load;
-  logic [5:0] list_target;
-  logic       list_end;
-  logic       list_present;
-  logic       list_flight;
-  logic       list_load;
-  logic       list_skip;
+  // load target: a missing current context first, then the list. A missing context can only be
+  // present in the window if its word landed in the previous cycle, so that landing is compared
+  // instead of the tags, to keep the tag select out of the bank address path.
+  logic        recent_valid;
+  logic [5:0]  recent_word;
+  logic        recent_bank;
+  logic [5:0]  demand_word;
+  logic        demand_recent;
+  logic        demand_flight;
+  logic        demand_load;
+  logic [5:0]  list_target;
+  logic [15:0] list_slot;
+  logic [5:0]  list_following;
+  logic        list_end;
+  logic        list_present;
+  logic        list_flight;
+  logic        list_load;
+  logic        list_skip;
 
   assign demand_word = current_index[7:2];
-  assign demand_present = word_valid[demand_word[3:0]] && tag[demand_word[3:0]] == {current_bank, demand_word[5:4]};
   assign demand_flight = land_valid && land_word == demand_word && land_bank == current_bank;
-  assign demand_load = demand && !current_shared && !demand_present && !demand_flight;
+  assign demand_recent = recent_valid && recent_word == demand_word && recent_bank == current_bank;
+  assign demand_load = demand && !current_shared && !demand_recent && !demand_flight;
 
-  assign list_target = list_word(list_kind, list_index);
   assign list_end = list_target == 6'd63;
-  assign list_present = word_valid[list_target[3:0]] && tag[list_target[3:0]] == {list_bank_q, list_target[5:4]};
+  always_comb begin
+    list_present = 1'b0;
+    for (int k = 0; k < 16; k++)
+      list_present = list_present || (list_slot[k] && word_valid[k] && tag[k] == {list_bank_q, list_target[5:4]});
+  end
   assign list_flight = land_valid && land_word == list_target && land_bank == list_bank_q;
   assign list_load = list_active && !list_end && !list_present && !list_flight;
   assign list_skip = list_active && !list_end && (list_present || list_flight);
 
-  logic       target_valid;
-  logic [5:0] target_word;
-  logic       target_bank;
-  logic [3:0] target_slot;
-
-  assign target_valid = (demand_load || list_load) && !init_wr_en;
-  assign target_word = demand_load ? demand_word : list_target;
-  assign target_bank = demand_load ? current_bank : list_bank_q;
-  assign target_slot = target_word[3:0];
-
   // a load whose landing may evict a dirty word while the write-back register is full reserves
   // the bank port for the write-back in the landing cycle, so a run of such loads alternates
-  // reads and writes
-  logic target_from_write_back;
-  logic occupant_live;
-  logic write_back_consumed;
-  logic write_back_can_write;
-  logic write_back_write;
-  logic write_back_busy_next;
-  logic reserve;
-  logic reserved_next;
-  logic issue;
-  logic issue_read;
+  // reads and writes. Each decision is formed for a demand load and for a list load, and the
+  // demand selects last.
+  logic       reserve;
+  logic       write_back_consumed;
+  logic       write_back_can_write;
+  logic       issue_open;
+  logic       demand_from_write_back;
+  logic       list_from_write_back;
+  logic       demand_occupant_live;
+  logic       list_occupant_live;
+  logic       demand_blocks;
+  logic       list_blocks;
+  logic [5:0] target_word;
+  logic       target_bank;
+  logic       target_from_write_back;
+  logic       issue;
+  logic       write_back_write;
+  logic       write_back_busy_next;
+  logic       reserved_next;
 
-  assign target_from_write_back = write_back_valid && write_back_word == target_word && write_back_bank == target_bank;
-  assign occupant_live = (word_valid[target_slot] && (word_dirty[target_slot] || (current_held && current_slot == target_slot)))
-                      || (land_valid && land_slot == target_slot && land_from_write_back);
   assign write_back_consumed = land_accept && land_from_write_back;
   assign write_back_can_write = write_back_valid && !init_wr_en && !(land_valid && land_from_write_back);
+  assign issue_open = !init_wr_en && !(reserve && write_back_can_write);
 
-  assign issue = target_valid && !(reserve && write_back_can_write);
-  assign write_back_write = write_back_can_write && !(issue && target_from_write_back)
-                         && !(issue && !target_from_write_back && target_bank == write_back_bank);
+  assign demand_from_write_back = write_back_valid && write_back_word == demand_word
+                               && write_back_bank == current_bank;
+  assign list_from_write_back = write_back_valid && write_back_word == list_target
+                             && write_back_bank == list_bank_q;
+  assign demand_occupant_live = (word_valid[demand_word[3:0]] && (word_dirty[demand_word[3:0]] || current_held))
+                             || (land_valid && land_slot == demand_word[3:0] && land_from_write_back);
+  always_comb begin
+    list_occupant_live = land_valid && land_slot == list_target[3:0] && land_from_write_back;
+    for (int k = 0; k < 16; k++)
+      list_occupant_live = list_occupant_live
+                        || (list_slot[k] && word_valid[k]
+                            && (word_dirty[k] || (current_held && current_slot == 4'(k))));
+  end
+  assign demand_blocks = demand_from_write_back || current_bank == write_back_bank;
+  assign list_blocks = list_load && (list_from_write_back || list_bank_q == write_back_bank);
+
+  assign target_word = demand_load ? demand_word : list_target;
+  assign target_bank = demand_load ? current_bank : list_bank_q;
+  assign target_from_write_back = demand_load ? demand_from_write_back : list_from_write_back;
+  assign issue = (demand_load || list_load) && issue_open;
+
+  assign write_back_write = write_back_can_write && !(issue_open && (demand_load ? demand_blocks : list_blocks));
   assign write_back_busy_next = (write_back_valid && !write_back_write) || evict_possible;
-  assign reserved_next = issue && !target_from_write_back && occupant_live && write_back_busy_next;
-
-  assign issue_read = issue && !target_from_write_back;
+  assign reserved_next = issue_open && write_back_busy_next
+                      && (demand_load ? !demand_from_write_back && demand_occupant_live
+                                      : list_load && !list_from_write_back && list_occupant_live);
 
   // bank ports
   logic [1:0]  bank_ce;
@@ -212,26 +249,36 @@ module context_window (
   assign write_back_word_data = {1'b0, write_back_data[27:21], 1'b0, write_back_data[20:14],
                                  1'b0, write_back_data[13:7], 1'b0, write_back_data[6:0]};
 
+  // the address follows a load target whenever the load may issue on the bank, because a bank
+  // that neither reads nor writes ignores it, and that keeps the write-back compare out of it
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always_comb begin
       bank_ce[b] = 1'b0;
       bank_we[b] = 1'b0;
-      bank_addr[b] = {2'd0, write_back_word};
       bank_wdata[b] = write_back_word_data;
       if (init_wr_en) begin
         bank_ce[b] = 1'b1;
         bank_we[b] = 1'b1;
-        bank_addr[b] = init_wr_addr;
         bank_wdata[b] = init_wr_data;
       end
-      else if (issue_read && target_bank == 1'(b)) begin
+      else if (issue_open && (demand_load ? !demand_from_write_back && current_bank == 1'(b)
+                                          : list_load && !list_from_write_back && list_bank_q == 1'(b)))
         bank_ce[b] = 1'b1;
-        bank_addr[b] = {2'd0, target_word};
-      end
       else if (write_back_write && write_back_bank == 1'(b)) begin
         bank_ce[b] = 1'b1;
         bank_we[b] = 1'b1;
       end
+    end
+
+    always_comb begin
+      if (init_wr_en)
+        bank_addr[b] = init_wr_addr;
+      else if (issue_open && demand_load && current_bank == 1'(b))
+        bank_addr[b] = {2'd0, demand_word};
+      else if (issue_open && !demand_load && list_load && list_bank_q == 1'(b))
+        bank_addr[b] = {2'd0, list_target};
+      else
+        bank_addr[b] = {2'd0, write_back_word};
     end
 
     sram_256x32 u_bank (
@@ -248,12 +295,14 @@ module context_window (
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       land_valid <= 1'b0;
+      recent_valid <= 1'b0;
       reserve <= 1'b0;
       list_active <= 1'b0;
       list_index <= 4'd0;
     end
     else begin
       land_valid <= issue;
+      recent_valid <= land_accept;
       reserve <= reserved_next;
       if (list_start) begin
         list_active <= 1'b1;
@@ -272,9 +321,30 @@ module context_window (
       land_bank <= target_bank;
       land_from_write_back <= target_from_write_back;
     end
+    recent_word <= land_word;
+    recent_bank <= land_bank;
     if (list_start) begin
       list_kind <= list_select;
       list_bank_q <= list_bank;
+    end
+  end
+
+  // the list target and the word after it are registered ahead of the index, and the target's
+  // slot also one-hot, to keep the list table and the slot select out of the bank port path
+  logic [5:0] list_first;
+
+  assign list_first = list_word(list_select, 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (list_start) begin
+      list_target <= list_first;
+      list_slot <= 16'd1 << list_first[3:0];
+      list_following <= list_word(list_select, 4'd1);
+    end
+    else if (!(list_active && list_end) && (list_skip || (issue && !demand_load))) begin
+      list_target <= list_following;
+      list_slot <= 16'd1 << list_following[3:0];
+      list_following <= list_word(list_kind, list_index + 4'd2);
     end
   end
 
@@ -332,6 +402,13 @@ module context_window (
     else if (update && current_shared)
       shared[current_index[2:0]] <= updated_context;
   end
+
+  list_target_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !list_active || (list_target == list_word(list_kind, list_index) && list_slot == 16'd1 << list_target[3:0]));
+
+  recent_is_present: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !demand || current_shared || demand_recent
+    == (word_valid[demand_word[3:0]] && tag[demand_word[3:0]] == {current_bank, demand_word[5:4]}));
 
   write_back_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !evict || !write_back_valid || write_back_write || write_back_consumed);

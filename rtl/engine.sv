@@ -122,7 +122,8 @@ module engine (
   // arithmetic decoder, parser and context window
   logic       start;
   logic       fire;
-  logic       bin;
+  logic       bin_select;
+  logic       bin_inverted;
   logic       bypass_first;
   logic       bypass_second;
   logic [6:0] updated_context;
@@ -164,7 +165,8 @@ module engine (
     .candidate1_context(candidate1_context),
     .candidate1_valid(candidate1_valid),
     .candidate1_same(candidate1_same),
-    .bin(bin),
+    .bin_select(bin_select),
+    .bin_inverted(bin_inverted),
     .bypass_first(bypass_first),
     .bypass_second(bypass_second),
     .consumed(consumed),
@@ -226,7 +228,8 @@ module engine (
     .slice_p(slice_type),
     .start(start),
     .fire(fire),
-    .bin(bin),
+    .bin_select(bin_select),
+    .bin_inverted(bin_inverted),
     .bypass_first(bypass_first),
     .bypass_second(bypass_second),
     .context_valid(context_valid),
@@ -311,7 +314,7 @@ module engine (
   logic       entry_room;
   logic       operation;
 
-  assign entry_room = {1'b0, entry_count} + 3'(event_macroblock || event_coefficients) <= 3'd1;
+  assign entry_room = entry_count == 2'd0 || (entry_count == 2'd1 && !event_macroblock && !event_coefficients);
   assign operation = op_regular ? context_valid : (op_bypass || op_bypass_pair || op_terminate);
   assign fire = state == S_DECODE && operation && bits_ready && entry_room && !abort && !truncated;
 

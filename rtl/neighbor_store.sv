@@ -68,21 +68,15 @@ module neighbor_store (
     end
   end
 
-  // next macroblock
-  logic [8:0]  column_step;
+  // next macroblock, whose column and top availability are registered a macroblock ahead
   logic [7:0]  next_column;
-  logic [8:0]  column_after_step;
   logic [7:0]  column_after;
   logic        next_left;
   logic        next_top_ok;
   logic [30:0] next_top_record;
 
-  assign column_step = {1'b0, column} + 9'd1;
-  assign next_column = column_step == columns ? 8'd0 : column_step[7:0];
-  assign column_after_step = {1'b0, next_column} + 9'd1;
-  assign column_after = column_after_step == columns ? 8'd0 : column_after_step[7:0];
+  assign column_after = next_column_of(next_column);
   assign next_left = next_column != 8'd0;
-  assign next_top_ok = count + 9'd1 >= columns;
   assign next_top_record = columns == 9'd1 ? record_bottom : next_top;
 
   // the first bin of the next macroblock needs these in the cycle of the end flag, and a
@@ -152,6 +146,8 @@ module neighbor_store (
   always_ff @(posedge clk) begin
     if (start) begin
       column <= remainder[7:0];
+      next_column <= next_column_of(remainder[7:0]);
+      next_top_ok <= columns == 9'd1;
       count <= 9'd0;
       address <= first_address;
       left_available <= 1'b0;
@@ -162,6 +158,8 @@ module neighbor_store (
     end
     else if (advance) begin
       column <= next_column;
+      next_column <= column_after;
+      next_top_ok <= {1'b0, count} + 10'd2 >= {1'b0, columns};
       if (count != 9'd256)
         count <= count + 9'd1;
       address <= address + 16'd1;
@@ -173,7 +171,7 @@ module neighbor_store (
       snapshot <= record_bottom;
       write_column <= column;
       read_column <= column_after;
-      read_bypass <= column_after == column;
+      read_bypass <= columns <= 9'd2;
     end
     if (read_capture)
       next_top <= read_bypass ? snapshot : line_rdata[30:0];

@@ -6,7 +6,8 @@ module syntax_parser (
   input  logic         slice_p,
   input  logic         start,
   input  logic         fire,
-  input  logic         bin,
+  input  logic         bin_select,
+  input  logic         bin_inverted,
   input  logic         bypass_first,
   input  logic         bypass_second,
   input  logic         context_valid,
@@ -75,12 +76,19 @@ module syntax_parser (
   logic [4:0]  golomb_order;
   logic [4:0]  golomb_left;
   logic [15:0] magnitude;
+  logic [15:0] golomb_weight;
+  logic        golomb_top;
+  logic        golomb_deep;
 
   logic        skip;
   logic        layer;
   logic [2:0]  mb_type;
   logic [13:0] mvd_x;
   logic [13:0] mvd_y;
+  logic [13:0] mvd_x_magnitude;
+  logic [13:0] mvd_y_magnitude;
+  logic        mvd_x_sign;
+  logic        mvd_y_sign;
   logic [3:0]  cbp_luma;
   logic [1:0]  cbp_chroma;
   logic [6:0]  qp_delta;
@@ -96,7 +104,7 @@ module syntax_parser (
   logic [2:0]  greater;
   logic [2:0]  equal;
 
-  logic [19:0] slot [4];
+  logic [20:0] slot [4];
   logic [1:0]  slot_count;
   logic [1:0]  entry_count;
   logic        entry_last;
@@ -416,6 +424,12 @@ module syntax_parser (
     end
   end
 
+  // the decoder selects with the outcome of its compare, which is the bin inverted when the mps
+  // of a regular bin is 1
+  logic bin;
+
+  assign bin = bin_select ^ bin_inverted;
+
   // operation of the current bin
   assign op_regular = element inside {E_SKIP, E_LAYER, E_MBTYPE, E_MVD, E_CBPL, E_CBPC, E_QPD, E_CBF,
                                       E_SIG, E_LAST, E_LEVEL};
@@ -439,88 +453,172 @@ module syntax_parser (
     end
   end
 
+  logic [7:0] zero_index;
+  logic       zero_bank;
+  logic [7:0] one_index;
+  logic       one_bank;
+
+  always_comb begin
+    zero_index = current_index;
+    zero_bank = current_bank;
+    if (start || fire || !context_valid) begin
+      zero_index = candidate0_index;
+      zero_bank = candidate0_bank;
+    end
+    one_index = zero_index;
+    one_bank = zero_bank;
+    if (fire && op_regular) begin
+      one_index = candidate1_index;
+      one_bank = candidate1_bank;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       current_index <= 8'd0;
       current_bank <= 1'b0;
     end
-    else if (start || (fire && !op_regular) || (!fire && !context_valid)) begin
-      current_index <= candidate0_index;
-      current_bank <= candidate0_bank;
-    end
-    else if (fire) begin
-      current_index <= bin ? candidate1_index : candidate0_index;
-      current_bank <= bin ? candidate1_bank : candidate0_bank;
+    else begin
+      current_index <= bin_select != bin_inverted ? one_index : zero_index;
+      current_bank <= bin_select != bin_inverted ? one_bank : zero_bank;
     end
   end
 
   // exp-golomb bins, two a cycle, where every outcome of the pair is stepped from the registers
-  // and the late bins only select
+  // and the late bins only select. The weight of the next bin (1 << order in the prefix,
+  // 1 << (left - 1) in the suffix) is kept in a register of its own, so a one adds it without a
+  // decoder, and two ones of a pair add two bits at once.
+  function automatic logic [15:0] sum(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] carry_generate;
+    logic [15:0] carry_propagate;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] || (carry_propagate[i] && carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] && carry_propagate[i - span];
+      end
+    end
+    sum = a ^ b ^ {carry_generate[14:0], 1'b0};
+  endfunction
+
+  // prefix, order, left, weight and the flag that the sign follows, after one bin
   function automatic logic [27:0] golomb_step(input logic [26:0] current, input logic bit_value);
     logic        prefix;
     logic [4:0]  order;
     logic [4:0]  left;
-    logic [15:0] value;
+    logic [15:0] weight;
     logic        sign_next;
-    {prefix, order, left, value} = current;
+    {prefix, order, left, weight} = current;
     sign_next = 1'b0;
     if (prefix) begin
       if (bit_value) begin
-        value = value + (16'd1 << order);
+        weight = {weight[14:0], order == 5'd31};
         order = order + 5'd1;
       end
       else begin
         prefix = 1'b0;
         left = order;
+        weight = weight >> 1;
         sign_next = order == 5'd0;
       end
     end
     else begin
-      value = value + ({15'd0, bit_value} << (left - 5'd1));
+      weight = {left == 5'd17, weight[15:1]};
       left = left - 5'd1;
       sign_next = left == 5'd0;
     end
-    golomb_step = {prefix, order, left, value, sign_next};
+    golomb_step = {prefix, order, left, weight, sign_next};
   endfunction
 
   logic [26:0] golomb_state;
-  logic [27:0] step0;
-  logic [27:0] step1;
+  logic [27:0] control0;
+  logic [27:0] control1;
+  logic [27:0] control00;
+  logic [27:0] control01;
+  logic [27:0] control10;
+  logic [27:0] control11;
+  logic [15:0] value1;
+  logic [15:0] value01;
+  logic [15:0] value11;
   logic [27:0] step00;
   logic [27:0] step01;
   logic [27:0] step10;
   logic [27:0] step11;
-  logic [27:0] after_second;
-  logic        golomb_sign_after_first;
-  logic        golomb_sign_after_second;
 
-  assign golomb_state = {golomb_prefix, golomb_order, golomb_left, magnitude};
-  assign step0 = golomb_step(golomb_state, 1'b0);
-  assign step1 = golomb_step(golomb_state, 1'b1);
-  assign step00 = golomb_step(step0[27:1], 1'b0);
-  assign step01 = golomb_step(step0[27:1], 1'b1);
-  assign step10 = golomb_step(step1[27:1], 1'b0);
-  assign step11 = golomb_step(step1[27:1], 1'b1);
-  assign after_second = bypass_first ? (bypass_second ? step11 : step10) : (bypass_second ? step01 : step00);
-  assign golomb_sign_after_first = bypass_first ? step1[0] : step0[0];
-  assign golomb_sign_after_second = after_second[0];
+  assign golomb_state = {golomb_prefix, golomb_order, golomb_left, golomb_weight};
+  assign control0 = golomb_step(golomb_state, 1'b0);
+  assign control1 = golomb_step(golomb_state, 1'b1);
+  assign control00 = golomb_step(control0[27:1], 1'b0);
+  assign control01 = golomb_step(control0[27:1], 1'b1);
+  assign control10 = golomb_step(control1[27:1], 1'b0);
+  assign control11 = golomb_step(control1[27:1], 1'b1);
 
-  // a level or motion vector difference completes with its sign
+  // the weight after a one never overlaps the weight before it, so two ones add as one sum. The
+  // sums take the wrap of the order and the top of the suffix from registers, which keeps the
+  // compares out of their low bits.
+  logic [15:0] weight_after_zero;
+  logic [15:0] weight_after_one;
+
+  assign weight_after_zero = golomb_prefix ? golomb_weight >> 1 : {golomb_deep, golomb_weight[15:1]};
+  assign weight_after_one = golomb_prefix ? {golomb_weight[14:0], golomb_top} : {golomb_deep, golomb_weight[15:1]};
+  assign value1 = sum(magnitude, golomb_weight);
+  assign value01 = sum(magnitude, weight_after_zero);
+  assign value11 = sum(magnitude, golomb_weight | weight_after_one);
+
+  assign step00 = {control00[27:17], magnitude, control00[0]};
+  assign step01 = {control01[27:17], value01, control01[0]};
+  assign step10 = {control10[27:17], value1, control10[0]};
+  assign step11 = {control11[27:17], value11, control11[0]};
+
+  logic [15:0] weight_after [2];
+
+  assign weight_after[0] = bypass_second ? control01[16:1] : control00[16:1];
+  assign weight_after[1] = bypass_second ? control11[16:1] : control10[16:1];
+
+  golomb_weight_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    element != E_GOLOMB
+    || (golomb_weight == (golomb_prefix ? 16'd1 << golomb_order : 16'd1 << (golomb_left - 5'd1))
+        && golomb_top == (golomb_order == 5'd31) && (golomb_prefix || golomb_deep == (golomb_left == 5'd17))));
+
+  // in a bypass operation the bin carries the first bypass bin, so the registers that the bin
+  // selects take the values below for both of its values
+  logic [27:0] after_second [2];
+  logic        golomb_sign_after_first [2];
+  logic        golomb_sign_after_second [2];
+  logic        completes_after [2];
+  logic [13:0] difference_magnitude [2];
+  logic        difference_sign [2];
   logic        completes;
-  logic [15:0] signed_magnitude;
   logic        block_done;
   logic [3:0]  below_top;
 
-  assign completes = fire && (op_bypass || (op_bypass_pair && golomb_sign_after_first));
+  assign after_second[0] = bypass_second ? step01 : step00;
+  assign after_second[1] = bypass_second ? step11 : step10;
+  assign golomb_sign_after_first[0] = control0[0];
+  assign golomb_sign_after_first[1] = control1[0];
 
-  always_comb begin
-    if (op_bypass)
-      signed_magnitude = bypass_first ? 16'd0 - magnitude : magnitude;
-    else if (bypass_first)
-      signed_magnitude = bypass_second ? 16'd0 - step1[16:1] : step1[16:1];
-    else
-      signed_magnitude = bypass_second ? 16'd0 - step0[16:1] : step0[16:1];
+  // motion vector differences are also kept as sign and magnitude, so the second bypass bin
+  // reaches the sign register alone
+  assign difference_magnitude[0] = magnitude[13:0];
+  assign difference_magnitude[1] = op_bypass ? magnitude[13:0] : value1[13:0];
+  assign difference_sign[0] = op_bypass ? 1'b0 : bypass_second;
+  assign difference_sign[1] = op_bypass ? 1'b1 : bypass_second;
+
+  // a level or motion vector difference completes with its sign
+  for (genvar v = 0; v < 2; v++) begin : g_first
+    assign golomb_sign_after_second[v] = after_second[v][0];
+    assign completes_after[v] = fire && (op_bypass || (op_bypass_pair && golomb_sign_after_first[v]));
   end
+
+  assign completes = bypass_first ? completes_after[1] : completes_after[0];
+
+  // a level is stored with its sign and negated when its entry is read
+  logic        level_sign;
+  logic [15:0] level_magnitude;
+
+  assign level_sign = op_bypass ? bypass_first : bypass_second;
+  assign level_magnitude = op_bypass ? magnitude : (bypass_first ? value1 : magnitude);
 
   assign block_done = below == 16'd0;
 
@@ -533,7 +631,6 @@ module syntax_parser (
 
   logic [5:0] after_next;
   logic [4:0] first_block;
-  logic       block_advance;
   logic [4:0] flag_block;
 
   // the flag contexts of the next and of the first block are registered, from the block that
@@ -544,174 +641,249 @@ module syntax_parser (
     flag_index = category_base(number) + {6'd0, flag_increment(number, flags, left_ok, left, top_ok, top)};
   endfunction
 
-  assign block_advance = fire && ((element == E_CBF && !bin) || (completes && sign_of_level && block_done));
+  // the advance to the next block for both values of the bin
+  logic block_advance_after [2];
+
+  for (genvar v = 0; v < 2; v++) begin : g_advance
+    assign block_advance_after[v] = fire && ((element == E_CBF && v == 0)
+                                          || (completes_after[v] && sign_of_level && block_done));
+  end
+
+  // both flag contexts are formed before the advance, which comes late from the bin, selects one
+  logic [7:0] advance_flag;
+  logic [7:0] stay_flag;
 
   always_comb begin
-    if (block_advance)
-      flag_block = after_next[4:0];
-    else if (element == E_CBPC || element == E_QPD)
+    if (element == E_CBPC || element == E_QPD)
       flag_block = next_after(first_block, cbp_luma, cbp_chroma)[4:0];
     else
       flag_block = next_block;
   end
 
+  assign advance_flag = flag_index(after_next[4:0], coded, left_available, left_record, top_available, top_record);
+  assign stay_flag = flag_index(flag_block, coded, left_available, left_record, top_available, top_record);
+
   always_ff @(posedge clk) begin
-    next_flag <= flag_index(flag_block, coded, left_available, left_record, top_available, top_record);
+    next_flag <= (bin_select ? block_advance_after[!bin_inverted] : block_advance_after[bin_inverted])
+                 ? advance_flag : stay_flag;
     first_block_flag <= flag_index(first_block, 26'd0, left_available, left_record, top_available, top_record);
   end
 
-  assign after_next = next_after(next_block, cbp_luma, cbp_chroma);
   assign first_block = cbp_luma[0] ? 5'd0 : cbp_luma[1] ? 5'd4 : cbp_luma[2] ? 5'd8 : cbp_luma[3] ? 5'd12 : 5'd16;
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      element <= E_IDLE;
-      list_start <= 1'b0;
-      event_macroblock <= 1'b0;
-      event_coefficients <= 1'b0;
-      event_end_flag <= 1'b0;
-      event_slice_end <= 1'b0;
-    end
-    else begin
-      list_start <= 1'b0;
-      event_macroblock <= 1'b0;
-      event_coefficients <= 1'b0;
-      event_end_flag <= 1'b0;
-      event_slice_end <= 1'b0;
+  // the registers below take their next values for both values of the bin, which selects last
+  element_t   element_after [2];
+  logic [5:0] count_after [2];
+  logic       list_start_after [2];
+  logic [2:0] list_select_after [2];
+  logic       list_bank_after [2];
+  logic       event_macroblock_after [2];
+  logic       event_coefficients_after [2];
+  logic       event_end_flag_after [2];
+  logic       event_slice_end_after [2];
 
-      if (start) begin
-        element <= slice_p ? E_SKIP : E_LAYER;
-        list_start <= 1'b1;
-        list_select <= slice_p ? 3'd1 : 3'd0;
-        list_bank <= 1'b0;
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      element_after[v] = element;
+      count_after[v] = count;
+      list_start_after[v] = 1'b0;
+      list_select_after[v] = list_select;
+      list_bank_after[v] = list_bank;
+      event_macroblock_after[v] = 1'b0;
+      event_coefficients_after[v] = 1'b0;
+      event_end_flag_after[v] = 1'b0;
+      event_slice_end_after[v] = 1'b0;
+
+      if (rst || clear)
+        element_after[v] = E_IDLE;
+      else if (start) begin
+        element_after[v] = slice_p ? E_SKIP : E_LAYER;
+        list_start_after[v] = 1'b1;
+        list_select_after[v] = slice_p ? 3'd1 : 3'd0;
+        list_bank_after[v] = 1'b0;
       end
       else if (fire) begin
         if (op_regular) begin
-          element <= bin ? next_element[1] : next_element[0];
-          count <= bin ? next_count[1] : next_count[0];
+          element_after[v] = next_element[v];
+          count_after[v] = next_count[v];
         end
         else if (op_terminate) begin
-          element <= bin ? next_element[1] : next_element[0];
-          event_end_flag <= 1'b1;
-          event_slice_end <= bin;
-          if (!bin) begin
-            list_start <= 1'b1;
-            list_select <= slice_p ? 3'd1 : 3'd0;
-            list_bank <= layer;
+          element_after[v] = next_element[v];
+          event_end_flag_after[v] = 1'b1;
+          event_slice_end_after[v] = v == 1;
+          if (v == 0) begin
+            list_start_after[v] = 1'b1;
+            list_select_after[v] = slice_p ? 3'd1 : 3'd0;
+            list_bank_after[v] = layer;
           end
         end
-        else if (op_bypass_pair && !golomb_sign_after_first && golomb_sign_after_second)
-          element <= E_SIGN;
+        else if (op_bypass_pair && !golomb_sign_after_first[v] && golomb_sign_after_second[v])
+          element_after[v] = E_SIGN;
 
-        if (completes) begin
-          count <= 6'd0;
+        if (completes_after[v]) begin
+          count_after[v] = 6'd0;
           if (!sign_of_level)
-            element <= component ? E_CBPL : E_MVD;
+            element_after[v] = component ? E_CBPL : E_MVD;
           else if (!block_done)
-            element <= E_LEVEL;
+            element_after[v] = E_LEVEL;
           else if (next_block_ok)
-            element <= E_CBF;
+            element_after[v] = E_CBF;
           else
-            element <= E_END;
+            element_after[v] = E_END;
         end
 
         case (element)
           E_LAYER: begin
             if (skip)
-              event_macroblock <= 1'b1;
+              event_macroblock_after[v] = 1'b1;
             else begin
-              list_start <= 1'b1;
-              list_select <= slice_p ? 3'd1 : 3'd0;
-              list_bank <= bin;
+              list_start_after[v] = 1'b1;
+              list_select_after[v] = slice_p ? 3'd1 : 3'd0;
+              list_bank_after[v] = 1'(v);
             end
           end
           E_CBPC: begin
-            if (count == 6'd1 || !bin) begin
+            if (count == 6'd1 || v == 0) begin
               if (cbp_luma == 4'd0 && count == 6'd0)
-                event_macroblock <= 1'b1;
+                event_macroblock_after[v] = 1'b1;
               else begin
-                list_start <= 1'b1;
-                list_bank <= layer;
+                list_start_after[v] = 1'b1;
+                list_bank_after[v] = layer;
                 if (cbp_luma != 4'd0)
-                  list_select <= (count == 6'd1 || bin) ? 3'd2 : 3'd3;
+                  list_select_after[v] = (count == 6'd1 || v == 1) ? 3'd2 : 3'd3;
                 else
-                  list_select <= (count == 6'd1 && bin) ? 3'd4 : 3'd5;
+                  list_select_after[v] = (count == 6'd1 && v == 1) ? 3'd4 : 3'd5;
               end
             end
           end
           E_QPD: begin
-            if (!bin || count == 6'd51)
-              event_macroblock <= 1'b1;
+            if (v == 0 || count == 6'd51)
+              event_macroblock_after[v] = 1'b1;
           end
           default: begin
           end
         endcase
 
-        if (completes && sign_of_level && (slot_count == 2'd3 || block_done))
-          event_coefficients <= 1'b1;
+        if (completes_after[v] && sign_of_level && (slot_count == 2'd3 || block_done))
+          event_coefficients_after[v] = 1'b1;
 
         // list of the next category when its first block begins
-        if ((element == E_CBF && !bin) || (completes && sign_of_level && block_done)) begin
+        if ((element == E_CBF && v == 0) || (completes_after[v] && sign_of_level && block_done)) begin
           if (next_block_ok && next_block == 5'd16) begin
-            list_start <= 1'b1;
-            list_select <= cbp_chroma == 2'd2 ? 3'd4 : 3'd5;
-            list_bank <= layer;
+            list_start_after[v] = 1'b1;
+            list_select_after[v] = cbp_chroma == 2'd2 ? 3'd4 : 3'd5;
+            list_bank_after[v] = layer;
           end
           if (next_block_ok && next_block == 5'd18) begin
-            list_start <= 1'b1;
-            list_select <= slice_p ? 3'd7 : 3'd6;
-            list_bank <= layer;
+            list_start_after[v] = 1'b1;
+            list_select_after[v] = slice_p ? 3'd7 : 3'd6;
+            list_bank_after[v] = layer;
           end
         end
       end
     end
   end
 
-  // macroblock fields
   always_ff @(posedge clk) begin
-    if (rst || start || (fire && op_terminate && !bin)) begin
-      skip <= 1'b0;
-      mb_type <= 3'd0;
-      mvd_x <= 14'd0;
-      mvd_y <= 14'd0;
-      cbp_luma <= 4'd0;
-      cbp_chroma <= 2'd0;
-      qp_delta <= 7'd0;
-      coded <= 26'd0;
-    end
-    else if (fire) begin
-      case (element)
-        E_SKIP: skip <= bin;
-        E_MBTYPE: begin
-          if (!bin)
-            mb_type <= count[2:0];
-          else if (count == 6'd4)
-            mb_type <= 3'd5;
+    element <= bin_select ? element_after[!bin_inverted] : element_after[bin_inverted];
+    count <= bin_select ? count_after[!bin_inverted] : count_after[bin_inverted];
+    list_start <= bin_select ? list_start_after[!bin_inverted] : list_start_after[bin_inverted];
+    list_select <= bin_select ? list_select_after[!bin_inverted] : list_select_after[bin_inverted];
+    list_bank <= bin_select ? list_bank_after[!bin_inverted] : list_bank_after[bin_inverted];
+    event_macroblock <= bin_select ? event_macroblock_after[!bin_inverted] : event_macroblock_after[bin_inverted];
+    event_coefficients <= bin_select ? event_coefficients_after[!bin_inverted]
+                                     : event_coefficients_after[bin_inverted];
+    event_end_flag <= bin_select ? event_end_flag_after[!bin_inverted] : event_end_flag_after[bin_inverted];
+    event_slice_end <= bin_select ? event_slice_end_after[!bin_inverted] : event_slice_end_after[bin_inverted];
+  end
+
+  // macroblock fields
+  logic        skip_after [2];
+  logic [2:0]  mb_type_after [2];
+  logic [13:0] mvd_x_after [2];
+  logic [13:0] mvd_y_after [2];
+  logic        mvd_x_sign_after [2];
+  logic        mvd_y_sign_after [2];
+  logic [3:0]  cbp_luma_after [2];
+  logic [1:0]  cbp_chroma_after [2];
+  logic [6:0]  qp_delta_after [2];
+  logic [25:0] coded_after [2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      skip_after[v] = skip;
+      mb_type_after[v] = mb_type;
+      mvd_x_after[v] = mvd_x_magnitude;
+      mvd_y_after[v] = mvd_y_magnitude;
+      mvd_x_sign_after[v] = mvd_x_sign;
+      mvd_y_sign_after[v] = mvd_y_sign;
+      cbp_luma_after[v] = cbp_luma;
+      cbp_chroma_after[v] = cbp_chroma;
+      qp_delta_after[v] = qp_delta;
+      coded_after[v] = coded;
+      if (rst || start || (fire && op_terminate && v == 0)) begin
+        skip_after[v] = 1'b0;
+        mb_type_after[v] = 3'd0;
+        mvd_x_after[v] = 14'd0;
+        mvd_y_after[v] = 14'd0;
+        mvd_x_sign_after[v] = 1'b0;
+        mvd_y_sign_after[v] = 1'b0;
+        cbp_luma_after[v] = 4'd0;
+        cbp_chroma_after[v] = 2'd0;
+        qp_delta_after[v] = 7'd0;
+        coded_after[v] = 26'd0;
+      end
+      else if (fire) begin
+        case (element)
+          E_SKIP: skip_after[v] = 1'(v);
+          E_MBTYPE: begin
+            if (v == 0)
+              mb_type_after[v] = count[2:0];
+            else if (count == 6'd4)
+              mb_type_after[v] = 3'd5;
+          end
+          E_CBPL: cbp_luma_after[v][count[1:0]] = 1'(v);
+          E_CBPC: begin
+            if (count == 6'd1)
+              cbp_chroma_after[v] = {1'(v), v == 0};
+            else if (v == 0)
+              cbp_chroma_after[v] = 2'd0;
+          end
+          E_QPD: begin
+            if (v == 0)
+              qp_delta_after[v] = count[0] ? 7'({1'b0, count} + 7'd1) >> 1 : 7'd0 - 7'(count >> 1);
+            else if (count == 6'd51)
+              qp_delta_after[v] = 7'd0 - 7'd26;
+          end
+          E_CBF: coded_after[v][block] = 1'(v);
+          default: begin
+          end
+        endcase
+        if (completes_after[v] && !sign_of_level) begin
+          if (component) begin
+            mvd_y_after[v] = difference_magnitude[v];
+            mvd_y_sign_after[v] = difference_sign[v];
+          end
+          else begin
+            mvd_x_after[v] = difference_magnitude[v];
+            mvd_x_sign_after[v] = difference_sign[v];
+          end
         end
-        E_CBPL: cbp_luma[count[1:0]] <= bin;
-        E_CBPC: begin
-          if (count == 6'd1)
-            cbp_chroma <= {bin, !bin};
-          else if (!bin)
-            cbp_chroma <= 2'd0;
-        end
-        E_QPD: begin
-          if (!bin)
-            qp_delta <= count[0] ? 7'({1'b0, count} + 7'd1) >> 1 : 7'd0 - 7'(count >> 1);
-          else if (count == 6'd51)
-            qp_delta <= 7'd0 - 7'd26;
-        end
-        E_CBF: coded[block] <= bin;
-        default: begin
-        end
-      endcase
-      if (completes && !sign_of_level) begin
-        if (component)
-          mvd_y <= signed_magnitude[13:0];
-        else
-          mvd_x <= signed_magnitude[13:0];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    skip <= bin_select ? skip_after[!bin_inverted] : skip_after[bin_inverted];
+    mb_type <= bin_select ? mb_type_after[!bin_inverted] : mb_type_after[bin_inverted];
+    mvd_x_magnitude <= bin_select ? mvd_x_after[!bin_inverted] : mvd_x_after[bin_inverted];
+    mvd_y_magnitude <= bin_select ? mvd_y_after[!bin_inverted] : mvd_y_after[bin_inverted];
+    mvd_x_sign <= bin_select ? mvd_x_sign_after[!bin_inverted] : mvd_x_sign_after[bin_inverted];
+    mvd_y_sign <= bin_select ? mvd_y_sign_after[!bin_inverted] : mvd_y_sign_after[bin_inverted];
+    cbp_luma <= bin_select ? cbp_luma_after[!bin_inverted] : cbp_luma_after[bin_inverted];
+    cbp_chroma <= bin_select ? cbp_chroma_after[!bin_inverted] : cbp_chroma_after[bin_inverted];
+    qp_delta <= bin_select ? qp_delta_after[!bin_inverted] : qp_delta_after[bin_inverted];
+    coded <= bin_select ? coded_after[!bin_inverted] : coded_after[bin_inverted];
   end
 
   always_ff @(posedge clk) begin
@@ -721,11 +893,15 @@ module syntax_parser (
       layer <= bin;
   end
 
+  logic previous_nonzero_after;
+
+  assign previous_nonzero_after = (fire && op_terminate) ? qp_delta != 7'd0 : previous_nonzero;
+
   always_ff @(posedge clk) begin
     if (rst || start)
       previous_nonzero <= 1'b0;
-    else if (fire && op_terminate && !bin)
-      previous_nonzero <= qp_delta != 7'd0;
+    else
+      previous_nonzero <= bin ? previous_nonzero : previous_nonzero_after;
   end
 
   // element data
@@ -737,6 +913,8 @@ module syntax_parser (
           magnitude <= {10'd0, count};
           golomb_prefix <= 1'b1;
           golomb_order <= 5'd3;
+          golomb_top <= 1'b0;
+          golomb_weight <= 16'd8;
           if (count == 6'd8 && bin)
             magnitude <= 16'd9;
           if (!bin && count == 6'd0)
@@ -748,11 +926,17 @@ module syntax_parser (
           magnitude <= {10'd0, count} + 16'd1;
           golomb_prefix <= 1'b1;
           golomb_order <= 5'd0;
+          golomb_top <= 1'b0;
+          golomb_weight <= 16'd1;
           if (count == 6'd13 && bin)
             magnitude <= 16'd15;
         end
         E_GOLOMB: begin
-          {golomb_prefix, golomb_order, golomb_left, magnitude} <= after_second[27:1];
+          {golomb_prefix, golomb_order, golomb_left, magnitude} <= bypass_first ? after_second[1][27:1]
+                                                                                : after_second[0][27:1];
+          golomb_weight <= bypass_first ? weight_after[1] : weight_after[0];
+          golomb_top <= (bypass_first ? after_second[1][26:22] : after_second[0][26:22]) == 5'd31;
+          golomb_deep <= (bypass_first ? after_second[1][21:17] : after_second[0][21:17]) == 5'd17;
         end
         default: begin
         end
@@ -764,87 +948,150 @@ module syntax_parser (
       component <= 1'b0;
   end
 
-  // residual blocks
-  always_ff @(posedge clk) begin
+  // residual blocks, with the block after the next one registered as well
+  logic [4:0] stay_block;
+  logic [5:0] stay_next;
+  logic [5:0] stay_after_next;
+
+  always_comb begin
+    stay_block = block;
+    stay_next = {next_block_ok, next_block};
+    stay_after_next = after_next;
     if (element == E_CBPC || element == E_QPD) begin
-      block <= first_block;
-      {next_block_ok, next_block} <= next_after(first_block, cbp_luma, cbp_chroma);
-    end
-    else if (block_advance) begin
-      block <= next_block;
-      {next_block_ok, next_block} <= after_next;
+      stay_block = first_block;
+      stay_next = next_after(first_block, cbp_luma, cbp_chroma);
+      stay_after_next = next_after(stay_next[4:0], cbp_luma, cbp_chroma);
     end
   end
 
+  logic [4:0] block_after [2];
+  logic [5:0] next_after_block [2];
+  logic [5:0] after_next_after [2];
+
+  for (genvar v = 0; v < 2; v++) begin : g_block
+    assign block_after[v] = block_advance_after[v] ? next_block : stay_block;
+    assign next_after_block[v] = block_advance_after[v] ? after_next : stay_next;
+    assign after_next_after[v] = block_advance_after[v] ? next_after(after_next[4:0], cbp_luma, cbp_chroma)
+                                                        : stay_after_next;
+  end
+
   always_ff @(posedge clk) begin
-    if (fire) begin
-      case (element)
-        E_CBF: begin
-          significant <= 16'd0;
-          slot_count <= 2'd0;
-        end
-        E_SIG: begin
-          significant[count[3:0]] <= bin;
-          if (!bin && count[3:0] == last_scan(block)) begin
-            position <= last_position(block);
-            below <= significant;
-            greater <= 3'd0;
-            equal <= 3'd0;
+    block <= bin_select ? block_after[!bin_inverted] : block_after[bin_inverted];
+    {next_block_ok, next_block} <= bin_select ? next_after_block[!bin_inverted] : next_after_block[bin_inverted];
+    after_next <= bin_select ? after_next_after[!bin_inverted] : after_next_after[bin_inverted];
+  end
+
+  logic [15:0] significant_after [2];
+  logic [1:0]  slot_count_after [2];
+  logic [3:0]  position_after [2];
+  logic [15:0] below_after [2];
+  logic [2:0]  greater_after [2];
+  logic [2:0]  equal_after [2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      significant_after[v] = significant;
+      slot_count_after[v] = slot_count;
+      position_after[v] = position;
+      below_after[v] = below;
+      greater_after[v] = greater;
+      equal_after[v] = equal;
+      if (fire) begin
+        case (element)
+          E_CBF: begin
+            significant_after[v] = 16'd0;
+            slot_count_after[v] = 2'd0;
           end
-        end
-        E_LAST: begin
-          if (bin) begin
-            position <= count[3:0];
-            below <= significant & ((16'd1 << count[3:0]) - 16'd1);
-            greater <= 3'd0;
-            equal <= 3'd0;
+          E_SIG: begin
+            significant_after[v][count[3:0]] = 1'(v);
+            if (v == 0 && count[3:0] == last_scan(block)) begin
+              position_after[v] = last_position(block);
+              below_after[v] = significant;
+              greater_after[v] = 3'd0;
+              equal_after[v] = 3'd0;
+            end
           end
-          else if (count[3:0] == last_scan(block)) begin
-            position <= last_position(block);
-            below <= significant;
-            greater <= 3'd0;
-            equal <= 3'd0;
+          E_LAST: begin
+            if (v == 1) begin
+              position_after[v] = count[3:0];
+              below_after[v] = significant & ((16'd1 << count[3:0]) - 16'd1);
+              greater_after[v] = 3'd0;
+              equal_after[v] = 3'd0;
+            end
+            else if (count[3:0] == last_scan(block)) begin
+              position_after[v] = last_position(block);
+              below_after[v] = significant;
+              greater_after[v] = 3'd0;
+              equal_after[v] = 3'd0;
+            end
           end
-        end
-        E_LEVEL: begin
-          if ((!bin && count != 6'd0) || (bin && count == 6'd13)) begin
-            if (greater != 3'd4)
-              greater <= greater + 3'd1;
+          E_LEVEL: begin
+            if ((v == 0 && count != 6'd0) || (v == 1 && count == 6'd13)) begin
+              if (greater != 3'd4)
+                greater_after[v] = greater + 3'd1;
+            end
+            else if (v == 0 && equal != 3'd4)
+              equal_after[v] = equal + 3'd1;
           end
-          else if (!bin && equal != 3'd4)
-            equal <= equal + 3'd1;
-        end
-        default: begin
-        end
-      endcase
-      if (completes && sign_of_level) begin
-        slot[slot_count] <= {position, signed_magnitude};
-        if (slot_count == 2'd3 || block_done) begin
-          slot_count <= 2'd0;
-          entry_count <= slot_count;
-          entry_last <= block_done;
-          entry_block <= block;
-        end
-        else
-          slot_count <= slot_count + 2'd1;
-        if (!block_done) begin
-          position <= below_top;
-          below[below_top] <= 1'b0;
+          default: begin
+          end
+        endcase
+        if (completes_after[v] && sign_of_level) begin
+          if (slot_count == 2'd3 || block_done)
+            slot_count_after[v] = 2'd0;
+          else
+            slot_count_after[v] = slot_count + 2'd1;
+          if (!block_done) begin
+            position_after[v] = below_top;
+            below_after[v][below_top] = 1'b0;
+          end
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    significant <= bin_select ? significant_after[!bin_inverted] : significant_after[bin_inverted];
+    slot_count <= bin_select ? slot_count_after[!bin_inverted] : slot_count_after[bin_inverted];
+    position <= bin_select ? position_after[!bin_inverted] : position_after[bin_inverted];
+    below <= bin_select ? below_after[!bin_inverted] : below_after[bin_inverted];
+    greater <= bin_select ? greater_after[!bin_inverted] : greater_after[bin_inverted];
+    equal <= bin_select ? equal_after[!bin_inverted] : equal_after[bin_inverted];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && completes && sign_of_level) begin
+      slot[slot_count] <= {position, level_sign, level_magnitude};
+      if (slot_count == 2'd3 || block_done) begin
+        entry_count <= slot_count;
+        entry_last <= block_done;
+        entry_block <= block;
+      end
+    end
+  end
+
   // outputs for the neighbor store and the entries
-  logic [5:0] mvd_x_clamped;
-  logic [5:0] mvd_y_clamped;
+  logic [5:0]  mvd_x_clamped;
+  logic [5:0]  mvd_y_clamped;
   logic [13:0] mvd_x_abs;
   logic [13:0] mvd_y_abs;
 
-  assign mvd_x_abs = mvd_x[13] ? 14'd0 - mvd_x : mvd_x;
-  assign mvd_y_abs = mvd_y[13] ? 14'd0 - mvd_y : mvd_y;
-  assign mvd_x_clamped = mvd_x_abs > 14'd33 ? 6'd33 : mvd_x_abs[5:0];
-  assign mvd_y_clamped = mvd_y_abs > 14'd33 ? 6'd33 : mvd_y_abs[5:0];
+  logic [13:0] mvd_x_negated;
+  logic [13:0] mvd_y_negated;
+
+  assign mvd_x_negated = 14'd0 - mvd_x_magnitude;
+  assign mvd_y_negated = 14'd0 - mvd_y_magnitude;
+  assign mvd_x = mvd_x_sign ? mvd_x_negated : mvd_x_magnitude;
+  assign mvd_y = mvd_y_sign ? mvd_y_negated : mvd_y_magnitude;
+  assign mvd_x_abs = mvd_x[13] ? (mvd_x_sign ? mvd_x_magnitude : mvd_x_negated) : mvd_x;
+  assign mvd_y_abs = mvd_y[13] ? (mvd_y_sign ? mvd_y_magnitude : mvd_y_negated) : mvd_y;
+
+  // the clamped magnitudes trail the differences by a cycle, which is safe because the
+  // coded block pattern bins always lie between the last difference and the macroblock end
+  always_ff @(posedge clk) begin
+    mvd_x_clamped <= mvd_x_abs > 14'd33 ? 6'd33 : mvd_x_abs[5:0];
+    mvd_y_clamped <= mvd_y_abs > 14'd33 ? 6'd33 : mvd_y_abs[5:0];
+  end
 
   assign macroblock_advance = fire && op_terminate && !bin;
 
@@ -860,7 +1107,8 @@ module syntax_parser (
   logic [79:0] levels;
   always_comb begin
     for (int k = 0; k < 4; k++)
-      levels[20 * k +: 20] = (2'(k) <= entry_count) ? slot[k] : 20'd0;
+      levels[20 * k +: 20] = (2'(k) <= entry_count)
+                             ? {slot[k][20:17], slot[k][16] ? 16'd0 - slot[k][15:0] : slot[k][15:0]} : 20'd0;
   end
   assign coefficient_fields = {entry_block, entry_last, entry_count, levels};
 
