@@ -31,7 +31,7 @@ endef
 $(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_KEEP_UNITS))
 $(eval $(call settings,floorplan,TOP DONT_USE SLVT_CELLS CELL_LEFS MACRO_LEFS SLOW_LIBS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP TAP_DISTANCE SCAN_TWINS))
 $(eval $(call settings,scan,SCAN_TWINS SCAN_EXCLUDE))
-$(eval $(call settings,grid,BUMP_PITCH))
+$(eval $(call settings,grid,BUMP_PITCH MESH_STRAPS MESH_WIDTH))
 $(eval $(call settings,place,PLACE_DENSITY DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call settings,stitch,SCAN_CHAINS SYNC_FIRST_STAGE))
 $(eval $(call settings,clock_tree,CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN DONT_USE FAST_LIBS))
@@ -41,7 +41,7 @@ $(eval $(call settings,finish,FILL_CELLS))
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SLVT_CELLS SCAN_TWINS TOP BUILD
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP
 export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
-export TAP_DISTANCE SCAN_CHAINS SCAN_EXCLUDE SYNC_FIRST_STAGE BUMP_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export TAP_DISTANCE SCAN_CHAINS SCAN_EXCLUDE SYNC_FIRST_STAGE BUMP_PITCH MESH_STRAPS MESH_WIDTH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 include tools/tools.mk
 
@@ -49,7 +49,8 @@ layout = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(LAYOUT) flow/$(1).tcl 2>&1
 common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
-.PHONY: equiv-final views picture check-floorplan early ci clean FORCE
+.PHONY: equiv-final views picture check-floorplan early ci signoff sram-views clean FORCE
+.PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
 synth: $(SYNTH_NETLIST)
@@ -116,15 +117,71 @@ check-floorplan: $(BUILD)/placed.odb
 	python3 checks/check_floorplan.py --floorplan $(BUILD)/scan.def --placed $(BUILD)/placed.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --settings flow/config.mk
 
+# checks of the routed design
+LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+flow-gate: $(BUILD)/final.odb
+	python3 checks/flow_gate.py --build $(BUILD) --lef $(LEFS)
+
+check-clock-insertion: $(BUILD)/final.odb
+	$(LAYOUT) checks/clock_insertion.tcl 2>&1 | tee $(BUILD)/logs/clock_insertion.log
+
+check-slvt-share: $(BUILD)/final.odb
+	python3 checks/slvt_share.py --def $(BUILD)/final.def --lef $(LEFS) --slvt '$(SLVT_CELLS)'
+
+# simulations and power, each run once its script exists
+own_script = $(firstword $(wildcard checks/$(1).sh checks/$(1).py))
+run_own = $(if $(filter %.py,$(1)),python3 $(1),bash $(1))
+OWN_CHECKS = $(foreach check,four_state scan_shift idle_power,$(if $(call own_script,$(check)),$(check)))
+
+check-four-state check-scan-shift check-idle-power: check-%:
+	LOG=$(BUILD)/logs/$(subst -,_,$*).log BUILD=$(BUILD) $(call run_own,$(call own_script,$(subst -,_,$*)))
+
+# bad inputs planted in copies under $(BUILD)/faults, each of which the named check must fail
+faults: $(BUILD)/final.odb
+	LAYOUT="$(LAYOUT)" LEFS="$(LEFS)" SLVT_CELLS='$(SLVT_CELLS)' bash checks/faults/plant.sh $(BUILD) $(BUILD)/faults
+
 # sign-off
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 
-early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+# sign-off's SRAM views, without the kit's internal power, shared by every build folder
+SRAM_VIEWS = build/sram_views
+sram-views: $(foreach macro,$(MACROS),$(SRAM_VIEWS)/$(macro).lib)
 
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) final equiv-final check-floorplan early
+$(SRAM_VIEWS)/%.lib: $(LIB_DIR)/%.lib scripts/sram_power_views.tcl
+	mkdir -p $(@D) && tclsh scripts/sram_power_views.tcl $< $@
+
+STEP = checks/step.sh $(BUILD)/$@/steps
+
+early: $(BUILD)/placed.odb sram-views
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
+
+ci: sram-views
+	rm -rf $(BUILD)/ci
+	$(STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(BUILD)/signoff_function
+	$(STEP) model-compare python3 model/generate.py --compare
+	$(STEP) flow $(MAKE) final
+	$(STEP) equiv-final $(MAKE) equiv-final
+	$(STEP) early $(MAKE) early
+	$(STEP) floorplan $(MAKE) check-floorplan
+	$(STEP) flow-gate $(MAKE) flow-gate
+	$(STEP) clock-insertion $(MAKE) check-clock-insertion
+	$(STEP) slvt-share $(MAKE) check-slvt-share
+	for check in $(subst _,-,$(OWN_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
+	checks/step.sh --tally $(BUILD)/ci/steps
+
+# a clean build to GDS, the whole sign-off run and every own check
+signoff: sram-views
+	rm -rf $(BUILD)
+	$(STEP) gds $(MAKE) gds
+	$(STEP) signoff signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+	$(STEP) flow-gate $(MAKE) flow-gate
+	$(STEP) floorplan $(MAKE) check-floorplan
+	$(STEP) clock-insertion $(MAKE) check-clock-insertion
+	$(STEP) slvt-share $(MAKE) check-slvt-share
+	for check in $(subst _,-,$(OWN_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
+	checks/step.sh --tally $(BUILD)/signoff/steps
 
 clean:
 	rm -rf $(BUILD)

@@ -47,6 +47,8 @@ SYNC_FIRST_STAGE = *u_sync_*.meta*
 
 # power grid
 BUMP_PITCH = 50
+MESH_STRAPS = 7
+MESH_WIDTH = 2.0
 
 # placement
 PLACE_DENSITY = 0.60

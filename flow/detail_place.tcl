@@ -8,10 +8,14 @@ buffer_ports -inputs -outputs
 # must carry the port's name, or a netlist written from the layout drives the port twice
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
-    if {$net ne "NULL" && [$net getName] ne [$port getName] && [$port getIoType] eq "OUTPUT"} {
-        $net rename [$port getName]
+    if {$net eq "NULL" || [$net getName] eq [$port getName] || [$port getIoType] ne "OUTPUT"} {
+        continue
+    }
+    if {![$net rename [$port getName]]} {
+        error "net [$net getName] of port [$port getName] cannot take the port's name"
     }
 }
+
 estimate_parasitics -placement
 repair_design
 run_hook repair_design

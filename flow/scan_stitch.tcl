@@ -99,6 +99,44 @@ foreach pin [lsort -integer -index 0 $pins] {
     incr stripe
 }
 
+# synthesis drives the tied scan outputs through buffers from a shared tie net. Once a port moves to its
+# chain, that logic drives nothing, and a buffer left on a net named after the port reads as a second driver.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach driver $drivers {
+        set busy 0
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set busy 1
+            } elseif {[$iterm isInputSignal]} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {$busy} {
+            continue
+        }
+        puts "scan stitch: [$driver getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+            remove_unloaded $input
+        }
+    }
+}
+
 # stitch
 # the flop that drives scan_out must not be a synchronizer first stage, whose output may be metastable.
 set listing [open [report_file scan_chains.txt] w]
@@ -130,16 +168,8 @@ dict for {chain order} $chains {
     set tied [$port getNet]
     $port disconnect
     $port connect $net
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-        foreach iterm [$tied getITerms] {
-            set driver [$iterm getInst]
-            if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-            }
-        }
-        if {[llength [$tied getITerms]] == 0} {
-            odb::dbNet_destroy $tied
-        }
+    if {$tied ne "NULL"} {
+        remove_unloaded $tied
     }
     puts "scan chain $chain: [llength $order] flops"
 }

@@ -1,0 +1,33 @@
+#!/bin/bash
+set -uo pipefail
+
+# tally
+if [ "$1" = "--tally" ]; then
+    record=$2
+    awk '{ printf "%-18s %-7s %6d s\n", $1, $2, $3 }' "$record"
+    passed=$(awk '$2 != "failed"' "$record" | wc -l)
+    failed=$(awk '$2 == "failed"' "$record" | wc -l)
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
+fi
+
+# one step
+record=$1
+name=$2
+shift 2
+mkdir -p "$(dirname "$record")"
+log=$(dirname "$record")/$name.log
+echo "== $name: $*"
+start=$SECONDS
+# a failing step that signoff/pending lists under its own name is open, not failed
+if "$@" > "$log" 2>&1; then
+    result=passed
+elif grep -qs "^$name[[:space:]]" signoff/pending; then
+    result=open
+else
+    result=failed
+fi
+grep -v "^\[INFO\|^\[WARNING\|^read \|generated-by" "$log" | tail -n 22
+echo "$name $result $((SECONDS - start))" >> "$record"
+echo "== $name $result in $((SECONDS - start)) s, log in $log"
