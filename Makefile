@@ -129,13 +129,18 @@ check-clock-insertion: $(BUILD)/final.odb
 check-slvt-share: $(BUILD)/final.odb
 	python3 checks/slvt_share.py --def $(BUILD)/final.def --lef $(LEFS) --slvt '$(SLVT_CELLS)'
 
-# simulations and power, each run once its script exists
-own_script = $(firstword $(wildcard checks/$(1).sh checks/$(1).py))
-run_own = $(if $(filter %.py,$(1)),python3 $(1),bash $(1))
-OWN_CHECKS = $(foreach check,four_state scan_shift idle_power,$(if $(call own_script,$(check)),$(check)))
+# simulations and power
+OWN_CHECKS = four_state scan_shift idle_power
 
-check-four-state check-scan-shift check-idle-power: check-%:
-	LOG=$(BUILD)/logs/$(subst -,_,$*).log BUILD=$(BUILD) $(call run_own,$(call own_script,$(subst -,_,$*)))
+check-four-state:
+	LOG=$(BUILD)/logs/four_state.log BUILD=$(BUILD) bash checks/four_state.sh
+
+# both simulate the routed netlist
+check-scan-shift: $(BUILD)/final.odb
+	LOG=$(BUILD)/logs/scan_shift.log BUILD=$(BUILD) python3 checks/scan_shift.py
+
+check-idle-power: $(BUILD)/final.odb
+	LOG=$(BUILD)/logs/idle_power.log BUILD=$(BUILD) python3 checks/idle_power.py
 
 # bad inputs planted in copies under $(BUILD)/faults, each of which the named check must fail
 faults: $(BUILD)/final.odb

@@ -41,7 +41,7 @@ rows 15 to 20 from a second reading of the plan. A covering check marked "planne
      - high
      - Root gates are forced open during reset and for two cycles after. The ``axis_rx`` port registers and
        the credit port stay on the ungated clock, and units are woken one cycle ahead.
-     - four-state reset simulation (planned), idle, reset_fabric, reset_core
+     - four-state reset simulation (``checks/four_state.sh``), idle, reset_fabric, reset_core
    * - 5
      - With a registered ``*_q_ready``, the ready pattern 0, 1, 1, 0 delivered one entry twice and lost the
        next.
@@ -96,14 +96,14 @@ rows 15 to 20 from a second reading of the plan. A covering check marked "planne
        insertion delay, against 380 ps.
      - medium
      - An M7 trunk with a wide, double-spaced rule and large buffers, against a written budget of 300 ps.
-     - clock insertion script (planned)
+     - clock insertion script (``checks/clock_insertion.tcl``)
    * - 13
      - SRAM power was counted twice. The kit's Liberty already charges about 3 mW per SRAM at 1.11 GHz, and
        sign-off adds macro powers on top, which gave 117 mW of SRAM load against the assumed 43.5 mW.
      - medium
      - Sign-off gets run-time SRAM views with their internal power removed and timing unchanged, and the
        assumed powers as macro powers.
-     - SRAM view script (planned), IR sign-off run (planned)
+     - SRAM view script (``scripts/sram_power_views.tcl``), IR sign-off run (:doc:`../runs/ir`)
    * - 14
      - The 256-cycle initialization bounds the slice size. At 1.1 cycles per bin a slice needs about 700
        bins to average 1.5.
@@ -118,38 +118,39 @@ rows 15 to 20 from a second reading of the plan. A covering check marked "planne
      - high
      - After a slice ends, the engine drains and credits the rest of the slice's packets up to the last one
        before the idle message is sent. Every dropped packet returns a credit.
-     - drop, reset_core
+     - drop, reset_core, truncated (slices that end two packets early)
    * - 16
      - Resets were asserted asynchronously into logic with synchronous resets, so registers entered or left
        reset in different cycles, and an init table word could be overwritten during a reset.
      - high
      - Each reset synchronizer's output passes two more registers, so assertion is synchronous too. A reset
        pulse of at least 8 cycles of the slower clock makes the two domains' resets overlap.
-     - reset_fabric, reset_core, four-state reset simulation (planned)
+     - reset_fabric, reset_core, four-state reset simulation (``checks/four_state.sh``)
    * - 17
      - A core reset while the stream was idle left the gated FIFO write side unclocked. The write pointer was
        kept and the read pointer cleared, so old words were read as packets.
      - high
      - The FIFO write-side gate is also forced open while the core reset, carried into the fabric domain, is
        active and for two cycles after.
-     - reset_core
+     - reset_core (core reset with the stream idle and the FIFO pointers away from 0)
    * - 18
      - A table write could overtake the initialization of an earlier slice, because the engine requested it
        late.
      - medium
      - The dispatcher enters the initialization in the per-table order when it forwards the slice's first
        packet, so stream order decides.
-     - config_live
+     - config_live (a one-packet slice followed at once by a rewrite of its table)
    * - 19
      - An aborted slice could put an end entry on a queue that never got its header, because the header was
        still waiting at the other, full queue.
      - medium
-     - Header and end entries are moved into both queues in the same cycle.
-     - reset_fabric, backpressure
+     - A header or end entry is taken from its engine for both queues in one cycle, so an abort can no longer
+       split it. The two copies may still enter the queues in different cycles.
+     - reset_fabric (header waiting at a full queue), backpressure
    * - 20
      - Engines woken by the idle message stayed clocked for their whole idle time, against the idle power
        limit.
      - medium
      - An engine is woken when the dispatcher decodes the header of a slice's first packet, which is held
        until the engine's gate enable is set. The gate closes again when the engine is idle.
-     - idle, idle-power script (planned)
+     - idle, idle-power script (``checks/idle_power.py``)
