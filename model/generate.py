@@ -375,8 +375,16 @@ def truncated():
                        cut=("macroblock", 0.5), empty_last=True)
     for number in range(4):
         case.add_slice((SLICE_I, SLICE_P)[number % 2], 27 + number, 20, 7 * number, 12, bins=600, trailing=2)
-    case.rules.append("Slices 8 to 15 come in two groups of four, so that a sender that starts slices on the")
-    case.rules.append("engines in turn gives each engine one of each kind.")
+
+    # extreme values alternate between their ends, so the second macroblock has mb_qp_delta -26 (code 52)
+    for number in range(4):
+        case.add_slice(SLICE_I, 24 + 2 * number, 20, 100 + number, 13, macroblocks=2,
+                       knobs=Knobs(extreme=1.0, quadrant=0.3, chroma=(0, 1, 0)))
+    for number in range(4):
+        case.add_slice((SLICE_P, SLICE_I)[number % 2], 30, 20, 60 + number, 14, bins=400, cut=("words", 0))
+    case.rules.append("Slices 8 to 23 come in groups of four, so that a sender that starts slices on the engines in")
+    case.rules.append("turn gives each engine one of each kind. Slices 16 to 19 have mb_qp_delta 26 and then -26,")
+    case.rules.append("whose code reaches the maximum of 52, and slices 20 to 23 have no bitstream words.")
     return case
 
 

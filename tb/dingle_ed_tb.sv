@@ -41,6 +41,7 @@ module dingle_ed_tb;
   logic scan_mode = 1'b0;
   logic pause = 1'b0;
   logic [3:0] first_engine = 4'hf;
+  logic late_tail = 1'b0;
   logic [7:0] gap_percent = 8'd0;
   logic [7:0] junk_percent = 8'd0;
   logic vary_ready = 1'b0;
@@ -103,6 +104,7 @@ module dingle_ed_tb;
     .reserved         (reserved),
     .pause            (pause),
     .first_engine     (first_engine),
+    .late_tail        (late_tail),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tlast     (s_axis_tlast),
     .s_axis_tvalid    (s_axis_tvalid),
@@ -500,6 +502,7 @@ module dingle_ed_tb;
       "truncated": begin
         gap_percent = 8'd20;
         spread = 1'b1;
+        late_tail = 1'b1;
       end
       "drop": begin
         gap_percent = 8'd10;

@@ -12,6 +12,7 @@ module stream_sender #(
   input  logic [3:0]  reserved,
   input  logic        pause,
   input  logic [3:0]  first_engine,
+  input  logic        late_tail,
   output logic [63:0] s_axis_tdata,
   output logic        s_axis_tlast,
   output logic        s_axis_tvalid,
@@ -37,6 +38,7 @@ module stream_sender #(
   localparam int DROP_SLICES = 1024;
   localparam int STALL_LIMIT = 24;
   localparam int CONFIG_SHADOW = 192;
+  localparam int TAIL_DELAY = 64;
 
   localparam int AWAIT = 0;
   localparam int FREE = 1;
@@ -67,6 +69,7 @@ module stream_sender #(
   int engine_slice [8];
   bit engine_closed [8];
   int stale_next [8];
+  int settled [8];
   int idle_seen;
   int spread_next;
 
@@ -195,6 +198,7 @@ module stream_sender #(
       engine_slice[e] = -1;
       engine_closed[e] = 0;
       stale_next[e] = -1;
+      settled[e] = 0;
     end
     idle_seen = 0;
     spread_next = 0;
@@ -301,6 +305,12 @@ module stream_sender #(
     if (!spread || first_engine < ENGINES)
       return free_engine_for_start();
     return can_take(spread_next) ? spread_next : -1;
+  endfunction
+
+  // A late tail holds back the packet that closes a slice until every earlier packet is credited and
+  // TAIL_DELAY more cycles have passed, so an engine whose slice ends early must wait for its last packet.
+  function automatic bit tail_held(input int engine);
+    return late_tail && packet_next[slice_next[engine_slice[engine]]] < 0 && settled[engine] < TAIL_DELAY;
   endfunction
 
   function automatic int busy_engine();
@@ -466,7 +476,8 @@ module stream_sender #(
     // otherwise any slice with credit or the next configuration packet
     count = 0;
     for (int e = 0; e < ENGINES; e++)
-      if (state[e] == BUSY && credit[e] > 0 && engine_slice[e] >= 0 && slice_next[engine_slice[e]] >= 0)
+      if (state[e] == BUSY && credit[e] > 0 && engine_slice[e] >= 0 && slice_next[engine_slice[e]] >= 0 &&
+          !tail_held(e))
         options[count++] = e;
     if (ordered_next < ordered_count && packet_slice[ordered[ordered_next]] < 0)
       options[count++] = 8;
@@ -514,6 +525,8 @@ module stream_sender #(
         core_age = 0;
       if (core_age == 8)
         forget_core_state();
+      for (int e = 0; e < 8; e++)
+        settled[e] = outstanding[e] == 0 ? settled[e] + 1 : 0;
 
       if (in_credit_valid === 1'b1 && $isunknown({in_credit_engine, in_credit_idle}))
         fail($sformatf("credit message with unknown bits: engine %b, idle %b", in_credit_engine, in_credit_idle));
