@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS unless noted, from the flow's own reports for
+layout runs and from sign-off for sign-off runs. Area is the standard-cell area of the placed or routed
+layout. The records hold the cause, the fix and the report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk WNS (ps)
+     - clk TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - :doc:`01_first_synthesis` (ENGINES = 6)
+     - ``657ba7c``
+     - detailed route
+     - -280.5 placed, +30.4 routed
+     - -102.1 placed
+     - +2.2 routed
+     - 19 gcell edges over the adjusted capacity, with free tracks
+     - 0
+     - 15,575 synthesized
+   * - :doc:`02_four_engines` (floorplan attempt)
+     - ``c721e5a``
+     - floorplan, failed (PPL-0111)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`02_four_engines`
+     - ``c721e5a``
+     - detailed route
+     - -189.9 placed, met routed
+     - -66.9 placed
+     - met
+     - not recorded
+     - 0
+     - 24,718 placed
+   * - :doc:`03_placement_timing` (25 placement runs)
+     - ``c721e5a`` to ``85ab90a``
+     - placement
+     - -25.5 placed
+     - -0.5 placed
+     -
+     -
+     -
+     -
+   * - :doc:`04_first_signoff`
+     - ``c721e5a``
+     - sign-off, FAIL
+     - +108.9
+     - 0
+     - +8.5 (FF)
+     - not recorded
+     - 0
+     - 12,243
+   * - :doc:`ir` (scratch grid runs)
+     - working tree on ``c721e5a``
+     - power and ir checks
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`05_second_signoff`
+     - ``725515c``
+     - sign-off, PASS
+     - +101.1
+     - 0
+     - +8.6 (FF)
+     - 2 gcell edges over the adjusted capacity, with free tracks
+     - 0
+     - 12,315
+
+``signoff.csv`` holds the figures of the last run made with ``--record`` (run 05), against which the
+``record`` check compares later runs.
