@@ -57,3 +57,35 @@ packets of its own slice to come.
 
 ``model/generate.py`` writes every case from a fixed seed, and ``make model`` regenerates them and checks the
 model against its own encoder.
+
+Checks outside the testbench
+----------------------------
+
+The sign-off command judges the testbench, coverage, mutants, gate-level simulation, equivalence, crossings,
+timing, the layout and the decks. The project's own scripts in ``checks/`` measure the targets that it does
+not, each with a pass or fail line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target
+   * - ``check_floorplan.py``
+     - core ratio 1.25 and starting utilization 0.56, pin sides, macro orientation (N or MY), 2 um keep-outs,
+       16 scan chains balanced within 10%, signals on M1 to M7
+   * - ``clock_insertion.tcl``
+     - clock insertion delay at SS at most 380 ps, and positive slack at every clock gate's enable
+   * - ``slvt_share.py``
+     - SLVT cells at most 25% of the standard cells
+   * - ``four_state.sh``
+     - no control output unknown after both resets, in four-state simulation of the RTL
+   * - ``scan_shift.py``
+     - a pattern shifted through every chain of the routed netlist arrives after exactly the chain's length
+   * - ``idle_power.py``
+     - standard-cell power at SS with the engines idle and the input empty at most 15% of that on the
+       workload, from activity of the routed netlist
+   * - ``flow_gate.py``
+     - no unconstrained endpoint, unmatched constraint, illegal macro, unconnected supply, unrouted net,
+       router violation or negative slack in the flow's final reports, unless ``signoff/pending`` lists it
+
+``make faults`` plants a bad input for each layout check in a copy of the build and expects it to fail.
