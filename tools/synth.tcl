@@ -22,7 +22,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_L"
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# leaf clock gates
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) -except $::env(CLOCK_GATE_EXCLUDE)
+
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 

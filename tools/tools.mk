@@ -8,7 +8,8 @@ export HOOKS = tools/hooks
 $(SYNTH_NETLIST): $(call stamps,tools/synth.tcl $(SYNTH_SDC) constraints/environment.sdc constraints/crossings.sdc $(RTL_FILES)) $(H)/vars/synth
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)" TOP=$(TOP) THREADS=$(THREADS) \
+	SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	CLOCK_GATE_EXCLUDE="$(CLOCK_GATE_EXCLUDE)" TOP=$(TOP) THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 
 # equivalence of the synthesized netlist with the RTL
@@ -21,7 +22,7 @@ $(BUILD)/equiv/pass: $(SYNTH_NETLIST) $(call stamps,tools/equiv.yaml)
 	gatesyn ref --top $(TOP) $(foreach library,$(SLOW_LIBS),--lib $(library)) -o $(EQUIV_DIR)/ref/ref.v \
 		--findings $(EQUIV_DIR)/ref/findings.txt $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/net/synth.v
-	cp -r $(dir $(SYNTH_NETLIST))stages $(EQUIV_DIR)/net/stages
+	cp -r $(dir $(SYNTH_NETLIST))hints $(EQUIV_DIR)/net/hints
 	{ cat tools/equiv.yaml; echo "liberty_files: [$$(cd $(EQUIV_DIR) && ls lib/* | paste -sd, -)]"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml 2>&1 | tee equiv.log
 	touch $@
@@ -33,7 +34,7 @@ $(BUILD)/equiv_final/pass: $(BUILD)/final.odb $(SYNTH_NETLIST) $(call stamps,too
 	gatesyn ref --top $(TOP) $(foreach library,$(SLOW_LIBS),--lib $(library)) -o $(EQUIV_DIR)_final/ref/ref.v \
 		--remove-port scan_out --findings $(EQUIV_DIR)_final/ref/findings.txt $(RTL_FILES)
 	python3 tools/strip_ports.py $(BUILD)/final.v $(EQUIV_DIR)_final/net/final.v scan_out
-	cp -r $(dir $(SYNTH_NETLIST))stages $(EQUIV_DIR)_final/net/stages
+	cp -r $(dir $(SYNTH_NETLIST))hints $(EQUIV_DIR)_final/net/hints
 	{ cat tools/equiv_final.yaml; echo "liberty_files: [$$(cd $(EQUIV_DIR)_final && ls lib/* | paste -sd, -)]"; } > $(EQUIV_DIR)_final/job.yaml
 	cd $(EQUIV_DIR)_final && eqcheck --config job.yaml 2>&1 | tee equiv.log
 	mkdir -p $(@D) && touch $@
