@@ -28,7 +28,7 @@ $(H)/vars/$(1): FORCE
 	@mkdir -p $$(@D)
 	@echo '$(foreach name,$(2),$(name)=$($(name)))' | cmp -s - $$@ || echo '$(foreach name,$(2),$(name)=$($(name)))' > $$@
 endef
-$(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_KEEP_UNITS))
+$(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_KEEP_UNITS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCLUDE))
 $(eval $(call settings,floorplan,TOP DONT_USE SLVT_CELLS CELL_LEFS MACRO_LEFS SLOW_LIBS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP TAP_DISTANCE SCAN_TWINS))
 $(eval $(call settings,scan,SCAN_TWINS SCAN_EXCLUDE))
 $(eval $(call settings,grid,BUMP_PITCH MESH_STRAPS MESH_WIDTH))
@@ -49,7 +49,7 @@ layout = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(LAYOUT) flow/$(1).tcl 2>&1
 common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
-.PHONY: equiv-final views picture check-floorplan early ci signoff sram-views clean FORCE
+.PHONY: equiv-final views picture readme-picture model check-floorplan early ci signoff sram-views clean FORCE
 .PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
@@ -112,6 +112,15 @@ $(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
 $(BUILD)/placed.png: $(call stamps,scripts/picture.tcl $(BUILD)/placed.odb)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE=$@ \
 		openroad -exit -no_splash -threads $(THREADS) scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+# test cases from the reference model, regenerated and checked against a fresh decode
+model:
+	python3 model/generate.py
+	python3 model/generate.py --check
+
+# the README's picture is the placed layout, scaled down and committed
+readme-picture: $(BUILD)/placed.png
+	mkdir -p doc/images && convert $< -resize 600x doc/images/layout.png
 
 check-floorplan: $(BUILD)/placed.odb
 	python3 checks/check_floorplan.py --floorplan $(BUILD)/scan.def --placed $(BUILD)/placed.def \

@@ -29,6 +29,13 @@ SYNTH_DONT_USE = $(DONT_USE) $(SLVT_CELLS) SDF*
 SYNTH_SDC = constraints/func.sdc
 SYNTH_KEEP_UNITS ?= axis_rx ingress_fifo credit_port dispatcher context_init engine layer_demux entry_queue
 
+# leaf clock gates
+# units behind a root gate get none, because their clock already stops at idle and a second gate level would
+# only deepen their tree.
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+CLOCK_GATE_MIN_BITS = 8
+CLOCK_GATE_EXCLUDE = g_engine*.u_engine u_context_init u_roi_queue u_bg_queue
+
 # floorplan
 CORE_UTILIZATION = 0.56
 CORE_ASPECT = 1.25

@@ -52,5 +52,50 @@ foreach instance [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped, $kept kept plain"
 
+# test enables of inferred clock gates
+# synthesis ties the test enable of the gates that it infers low, which would stop the flops behind them in
+# shift. Each such gate is moved to scan_en, and a tie cell left without loads is removed.
+set moved 0
+set tied {}
+foreach instance [$block getInsts] {
+    if {![string match ICG* [[$instance getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$instance findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$net ne "NULL" && [lsearch -exact $tied $net] < 0} {
+        lappend tied $net
+    }
+    incr moved
+}
+set removed 0
+foreach net $tied {
+    set drivers {}
+    set loaded [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set loaded 1
+        } else {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {$loaded} {
+        continue
+    }
+    odb::dbNet_destroy $net
+    foreach driver $drivers {
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+    }
+}
+puts "scan swap: $moved inferred clock gates moved to scan_en, $removed unloaded tie cells removed"
+
 save_stage scan
 write_def $::env(BUILD)/scan.def
