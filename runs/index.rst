@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS unless noted, from the flow's own reports for
-layout runs and from sign-off for sign-off runs. Area is the standard-cell area of the placed or routed
-layout. The records hold the cause, the fix and the report lines.
+layout runs and from sign-off for sign-off runs. Area is that of the standard cells and the macros. The
+records hold the cause, the fix and the report lines.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ layout. The records hold the cause, the fix and the report lines.
      - Hold (ps)
      - Overflow
      - Router DRC
-     - Area (um2)
+     - Area of cells and macros (um2)
    * - :doc:`01_first_synthesis` (ENGINES = 6)
      - ``657ba7c``
      - detailed route
@@ -25,7 +25,7 @@ layout. The records hold the cause, the fix and the report lines.
      - +2.2 routed
      - 19 gcell edges over the adjusted capacity, with free tracks
      - 0
-     - 15,575 synthesized
+     - 31,385 synthesized
    * - :doc:`02_four_engines` (floorplan attempt)
      - ``c721e5a``
      - floorplan, failed (PPL-0111)
@@ -61,7 +61,7 @@ layout. The records hold the cause, the fix and the report lines.
      - +8.5 (FF)
      - not recorded
      - 0
-     - 12,243
+     - 25,244
    * - :doc:`ir` (scratch grid runs)
      - working tree on ``c721e5a``
      - power and ir checks
@@ -79,7 +79,16 @@ layout. The records hold the cause, the fix and the report lines.
      - +8.6 (FF)
      - 2 gcell edges over the adjusted capacity, with free tracks
      - 0
-     - 12,315
+     - 25,316
+   * - :doc:`06_leaf_gates`
+     - ``67d1196`` with the gating change (``9540d7e``)
+     - final stage and own checks
+     - +49.6 routed
+     - 0
+     - +4.1
+     - not recorded
+     - 0
+     - 25,345
 
 ``signoff.csv`` holds the figures of the last run made with ``--record`` (run 05), against which the
 ``record`` check compares later runs.
