@@ -43,7 +43,10 @@ module arith_decoder
   logic        mps;
 
   assign state = current_context[5:0];
-  assign mps = current_context[6];
+
+  // the mps reads as 0 while the context is missing, because the state is then taken from a
+  // window word that may not have been loaded, and the parser's selects use it in every cycle
+  assign mps = current_context[6] && context_valid;
 
   // a < b from a tree of less and equal pairs, so the compares in the loop take four levels
   // instead of a borrow chain
