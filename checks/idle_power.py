@@ -21,10 +21,13 @@ def fail(message):
     sys.exit(1)
 
 
+# the netlist starts from random register values, as in silicon: from unknowns, selects between two equal
+# values on an unknown select stay unknown in gates, although the RTL resolves them
 def simulate(sources, plusargs, log):
+    environment = dict(os.environ, NETLIST_START="random")
     with open(log, "w") as output:
         run = subprocess.run(["tools/simulate_netlist.sh", "power_harness", *sources, *plusargs],
-                             stdout=output, stderr=subprocess.STDOUT)
+                             stdout=output, stderr=subprocess.STDOUT, env=environment)
     with open(log) as output:
         text = output.read()
     return run.returncode, text

@@ -5,8 +5,12 @@ set -uo pipefail
 if [ "$1" = "--tally" ]; then
     record=$2
     awk '{ printf "%-18s %-7s %6d s\n", $1, $2, $3 }' "$record"
-    passed=$(awk '$2 != "failed"' "$record" | wc -l)
+    passed=$(awk '$2 == "passed"' "$record" | wc -l)
+    open=$(awk '$2 == "open"' "$record" | wc -l)
     failed=$(awk '$2 == "failed"' "$record" | wc -l)
+    if [ "$open" -gt 0 ]; then
+        echo "$open open, failing but listed in signoff/pending: $(awk '$2 == "open" { printf "%s ", $1 }' "$record")"
+    fi
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
     exit
