@@ -377,7 +377,9 @@ The core area is the synthesized cell area, counted with scan flops, plus the ma
 starting utilization of 0.56. The core is a rectangle of width to height 1.25, inset about 2 um from the die
 edge. The first estimate below, made for six engines, is replaced by the first synthesis. At four engines the
 synthesized cell area with scan flops is 10,983 um2 and the macro area 13,001 um2, so the core is
-231.552 x 185.220 um (:doc:`../runs/02_four_engines`).
+231.552 x 185.220 um (:doc:`../runs/02_four_engines`). The outline is fixed at RTL freeze (commit
+``1bc8ebd``, with the leaf clock gates of synthesis): a core of 230.526 x 184.410 um, ratio 1.250 and
+utilization 0.559, inside a die of 234.630 x 188.730 um.
 
 .. list-table::
    :header-rows: 1

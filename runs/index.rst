@@ -89,6 +89,15 @@ records hold the cause, the fix and the report lines.
      - not recorded
      - 0
      - 25,345
+   * - :doc:`07_rtl_freeze_signoff`
+     - ``1bc8ebd``
+     - sign-off, PASS, and own checks, PASS
+     - +118.9 (-110.4 placed)
+     - 0 (-0.59 placed)
+     - +8.9 (FF)
+     - 1 gcell edge over the adjusted capacity, with free tracks
+     - 0
+     - 25,193
 
-``signoff.csv`` holds the figures of the last run made with ``--record`` (run 05), against which the
+``signoff.csv`` holds the figures of the last run made with ``--record`` (run 07), against which the
 ``record`` check compares later runs.
