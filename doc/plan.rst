@@ -494,8 +494,11 @@ Signal routing uses M1 to M7, and M8 and M9 carry only power.
      - main mesh, with the M9 straps under the bumps
 
 The SoC feeds VDD and VSS from bumps over the block, each rail on a 50 um pitch, with the two rails offset by
-25 um. The first outline has 12 to 20 bumps per rail, depending on where the SoC's bump grid falls. Sign-off
-places one feed point per bump on the M9 strap under it.
+25 um. The first outline has 12 to 20 bumps per rail, depending on where the SoC's bump grid falls. The
+block assumes a bump field centred on its die, which gives 20 bumps per rail on the frozen outline. Sign-off
+places one feed point per bump on the M9 strap under it. The M8 and M9 mesh runs seven straps of each rail
+per 50 um, 2.0 um wide, so every bump has a strap of its rail under it, and it reaches every M5 strap by
+stacked vias. A bump field placed otherwise needs the mesh and the feed points moved with it.
 
 Static IR drop must stay within 2% of the supply on each rail. Sign-off computes it at the typical corner,
 where that is 14 mV of 0.7 V. The SRAM powers are assumed, not taken from the kit.
@@ -504,17 +507,17 @@ where that is 14 mV of 0.7 V. The SRAM powers are assumed, not taken from the ki
    :header-rows: 1
 
    * - Macro
-     - Count
+     - Count (four engines)
      - Assumed power (mW)
      - Total (mW)
    * - fakeram7_256x32
-     - 12
-     - 1.5
-     - 18.0
-   * - fakeram_256x64
      - 8
      - 1.5
      - 12.0
+   * - fakeram_256x64
+     - 6
+     - 1.5
+     - 9.0
    * - fakeram7_128x64
      - 1
      - 1.5
@@ -524,13 +527,13 @@ where that is 14 mV of 0.7 V. The SRAM powers are assumed, not taken from the ki
      - 3.0
      - 12.0
    * - Total
-     - 25
+     - 19
      -
-     - 43.5
+     - 34.5
 
 The kit's SRAM Liberty already charges 1.345 pJ on each clock edge, about 3 mW per SRAM at 1.11 GHz, and
 sign-off adds its macro powers on top of Liberty. Both together would charge about 117 mW of SRAM load
-instead of 43.5 mW. Sign-off is therefore given run-time copies of the SRAM views under ``build/`` with their
+instead of 43.5 mW at six engines (34.5 mW at the four built). Sign-off is therefore given run-time copies of the SRAM views under ``build/`` with their
 internal power removed and their timing unchanged, written by the SRAM view script, and the assumed powers
 are added as macro powers.
 
