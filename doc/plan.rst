@@ -122,19 +122,19 @@ shared, so six engines would use 25 and the four of the built block use 19.
 
    * - Use
      - Macro
-     - Count
+     - Count (four engines)
      - Size (um)
      - Area (um2)
    * - Context bank, one per engine and layer, 1,024 contexts of 8 bits
      - fakeram7_256x32
-     - 12
+     - 8
      - 8.36 x 42.0
-     - 4,213.4
+     - 2,808.9
    * - Top-neighbor line buffer, one per engine, 256 macroblocks of 64 bits
      - fakeram_256x64
-     - 6
+     - 4
      - 16.72 x 42.0
-     - 4,213.4
+     - 2,809.0
    * - Init table for I and P slices, 1,024 (m, n) pairs each
      - fakeram_256x64
      - 2
@@ -152,9 +152,9 @@ shared, so six engines would use 25 and the four of the built block use 19.
      - 361.2
    * - Total
      -
-     - 25
+     - 19
      -
-     - 15,810.4
+     - 13,001.5
 
 The line buffer covers pictures up to 4,096 pixels wide (256 macroblocks of 16 pixels). All macros have a
 typical-only Liberty view, so their timing carries a 10% derate and every figure that depends on them is an
