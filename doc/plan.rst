@@ -129,7 +129,7 @@ shared, so six engines would use 25 and the four of the built block use 19.
      - fakeram7_256x32
      - 8
      - 8.36 x 42.0
-     - 2,808.9
+     - 2,809.0
    * - Top-neighbor line buffer, one per engine, 256 macroblocks of 64 bits
      - fakeram_256x64
      - 4
