@@ -78,3 +78,8 @@ The clock tree's repair closes it, and sign-off's setup slack is +118.9 ps.
 
 Not run here: ``make signoff`` as one command from a clean checkout (its steps were run one by one as above),
 and the two late changes.
+
+``make ci`` in a fresh clone of commit ``a1e278e`` (the design of ``1bc8ebd``), as ``.ci/run`` runs it with
+four threads, ended with ``12 passed, 0 failed`` in about 35 minutes: sign-off's function checks 463 s, the
+flow 160 s, early sign-off 269 s and the idle-power check 1,171 s took most of it. The flow reproduced the
+layout of this run exactly (the same figures in every own check).
