@@ -71,3 +71,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_bin"
 max = 1.5
+
+# outline at RTL freeze: core 230.526 x 184.410 um at 1.25:1 and 56% starting utilization, 2 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 44300
