@@ -37,8 +37,8 @@ CLOCK_GATE_MIN_BITS = 8
 CLOCK_GATE_EXCLUDE = g_engine*.u_engine u_context_init u_roi_queue u_bg_queue
 
 # floorplan
-CORE_UTILIZATION = 0.56
-CORE_ASPECT = 1.25
+CORE_WIDTH = 230.526
+CORE_HEIGHT = 184.410
 CORE_MARGIN = 2
 MACRO_HALO = 2
 PIN_CHANNEL = 6

@@ -39,9 +39,9 @@ foreach instance [$block getInsts] {
 
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set rows [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set sites [expr {round($rows * $row_height * $::env(CORE_ASPECT) / $site_width)}]
+# the outline is frozen at its RTL-freeze size (1.25:1, 56% starting utilization)
+set sites [expr {round($::env(CORE_WIDTH) / $site_width)}]
+set rows [expr {round($::env(CORE_HEIGHT) / $row_height)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
