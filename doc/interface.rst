@@ -235,7 +235,8 @@ An entry is 128 bits: an 11-bit tag above a 117-bit payload.
      - end entry
    * - 117
      - ``error``
-     - reserved, 0
+     - 0 in the base revision and eco1. In eco2, 1 on both end entries of a slice abandoned because its
+       offset reached the range (:doc:`syntax`, late changes)
 
 Payload bits 116:114 give the kind. Unused payload bits are 0.
 

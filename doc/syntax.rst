@@ -234,3 +234,33 @@ When a slice is truncated, the entries already complete stay, the entry in progr
 entries carry the abort flag. A slice with fewer than 9 bits is truncated before its first bin and has only
 its header and end entries. The end entry counts the macroblocks whose ``end_of_slice_flag`` was decoded and
 every completed bin of the slice (regular, bypass and terminating).
+
+Late changes
+------------
+
+Two revisions differ from the base decoding process above, each by one rule. The base revision is the one
+that current streams use.
+
+Revision eco1, neighbor layer
+   For the elements decoded after ``mb_layer_flag`` (``mb_type``, ``mvd_x``, ``mvd_y``, both coded block
+   patterns and ``coded_block_flag``), a neighbor macroblock A or B whose ``mb_layer_flag`` differs from that
+   of the current macroblock is unavailable. Its ``condA`` or ``condB`` is then 0, and its absolute motion
+   vector differences count as 0 in the sum for ``mvd_x`` and ``mvd_y``. A skipped neighbor has a layer flag
+   like any other macroblock and follows the same rule. ``mb_skip_flag`` and ``mb_layer_flag`` keep the base
+   rule, because the current macroblock's layer is not known when they are decoded. The increment of
+   ``mb_qp_delta`` depends on the previous macroblock of the slice, not on a neighbor, and is unchanged, as
+   are the blocks and quadrants of the current macroblock, which are always available.
+
+Revision eco2, stream errors
+   The decoder checks ``offset >= range`` when the first 9 bits have been read and after every bin. When the
+   check holds, the slice is abandoned at once. No further bin is decoded, the entries already complete stay,
+   the entry in progress is dropped, and the end entries on both queues carry the aborted bit and the error
+   bit (tag bit 117). The end entry counts the macroblocks and bins completed before the abort. The rest of
+   the slice's packets are drained and credited as after a truncation, and the engine then reports idle.
+   A truncated slice whose offset never reached the range keeps the error bit 0.
+
+   Every decoding step keeps ``offset < range`` once it holds. After a regular bin the offset is below the
+   new range in both outcomes, and doubling both with a new bit in the offset keeps the order. The check can
+   therefore hold only at the start, when the first 9 bits are 510 or 511, and a corrupted slice is
+   abandoned before its first bin, with 0 bins and 0 macroblocks. Corruption later in a slice decodes to
+   other bins and elements without an abort.
