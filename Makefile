@@ -141,6 +141,9 @@ check-slvt-share: $(BUILD)/final.odb
 # simulations and power
 OWN_CHECKS = four_state scan_shift idle_power
 
+# the idle-power check simulates the routed netlist for about 20 minutes, so it runs in make signoff only
+CI_CHECKS = four_state scan_shift
+
 check-four-state:
 	LOG=$(BUILD)/logs/four_state.log BUILD=$(BUILD) bash checks/four_state.sh
 
@@ -182,7 +185,7 @@ ci: sram-views
 	$(STEP) flow-gate $(MAKE) flow-gate
 	$(STEP) clock-insertion $(MAKE) check-clock-insertion
 	$(STEP) slvt-share $(MAKE) check-slvt-share
-	for check in $(subst _,-,$(OWN_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
+	for check in $(subst _,-,$(CI_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
 	checks/step.sh --tally $(BUILD)/ci/steps
 
 # a clean build to GDS, the whole sign-off run and every own check

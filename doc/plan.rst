@@ -582,6 +582,10 @@ so 106,285 instances. Four engines give about 77,600 and five about 91,900, so `
 synthesis at four engines (:doc:`../runs/02_four_engines`) gave 74,311 cells, E = 14,236 and S = 17,367,
 which with the 19 macros makes 74,330 instances. The count of the current netlist is in the README.
 
+The sign-off limits give a size ceiling of 160,000 cells, twice the planned 80,000 instances, because
+synthesis settings alone move the cell count by half. Sign-off holds the synthesized count to 1.5 times that
+ceiling, so the check bounds the size and the plan's 80,000 is the target that ``ENGINES`` is chosen for.
+
 .. list-table::
    :header-rows: 1
 
