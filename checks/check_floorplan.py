@@ -195,6 +195,22 @@ def check_chains(design, lef):
         for instance, pin in entry["connections"]:
             if instance == "PIN":
                 port_net[pin] = net
+    # scan inputs behind the net, through any tree of buffers that repair put on a flop's output
+    def scan_loads(net, end):
+        found = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current == end:
+                return ["end"]
+            for load in loads.get(current, []):
+                if load[1] == "SI":
+                    found.append(load)
+                elif design["components"][load[0]]["cell"].startswith(("BUF", "HB")):
+                    if (load[0], "Y") in drivers:
+                        pending.append(drivers[(load[0], "Y")])
+        return found
+
     lengths = []
     for chain in range(CHAINS):
         start = port_net.get("scan_in[%d]" % chain)
@@ -209,15 +225,10 @@ def check_chains(design, lef):
         while True:
             if net == end:
                 break
-            followers = [load for load in loads.get(net, []) if load[1] == "SI"]
+            followers = scan_loads(net, end)
+            if followers == ["end"]:
+                break
             if not followers:
-                # buffers between flops
-                through = [load for load in loads.get(net, []) if design["components"][load[0]]["cell"].startswith(("BUF", "HB"))]
-                if len(through) == 1:
-                    out = [key for key in drivers if key[0] == through[0][0]]
-                    net = drivers[out[0]] if out else None
-                    if net is not None:
-                        continue
                 fail("chain %d stops after %d flops at net %s" % (chain, length, net))
                 break
             if len(followers) > 1:
