@@ -252,14 +252,15 @@ Revision eco1, neighbor layer
    are the blocks and quadrants of the current macroblock, which are always available.
 
 Revision eco2, stream errors
-   The decoder checks ``offset >= range`` when the first 9 bits have been read and after every bin. When the
+   The decoder checks ``offset >= range`` when the first 9 bits have been read and after every bin but a
+   terminating bin of value 1, which leaves the offset at or above the range and ends the slice. When the
    check holds, the slice is abandoned at once. No further bin is decoded, the entries already complete stay,
    the entry in progress is dropped, and the end entries on both queues carry the aborted bit and the error
    bit (tag bit 117). The end entry counts the macroblocks and bins completed before the abort. The rest of
    the slice's packets are drained and credited as after a truncation, and the engine then reports idle.
    A truncated slice whose offset never reached the range keeps the error bit 0.
 
-   Every decoding step keeps ``offset < range`` once it holds. After a regular bin the offset is below the
+   Every other decoding step keeps ``offset < range`` once it holds. After a regular bin the offset is below the
    new range in both outcomes, and doubling both with a new bit in the offset keeps the order. The check can
    therefore hold only at the start, when the first 9 bits are 510 or 511, and a corrupted slice is
    abandoned before its first bin, with 0 bins and 0 macroblocks. Corruption later in a slice decodes to
