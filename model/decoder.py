@@ -18,6 +18,8 @@ PACKET_SLICE = 2
 # slice numbers this high never have entries, so the testbench misroutes them on purpose
 STRAY_SLICE = 1024
 
+REVISIONS = ("base", "eco1", "eco2")
+
 CATEGORY_SIZE = (16, 4, 15)
 SHARED_CONTEXTS = 8
 
@@ -73,8 +75,8 @@ def init_contexts(table_words, slice_qp):
 
 # entries
 
-def tag(channel, first=0, last=0):
-    return (channel & 31) << 123 | first << 119 | last << 118
+def tag(channel, first=0, last=0, error=0):
+    return (channel & 31) << 123 | first << 119 | last << 118 | error << 117
 
 
 def header_entry(channel, header):
@@ -111,12 +113,12 @@ def coefficient_entry(channel, address, block, levels, last):
     return tag(channel) | payload
 
 
-def end_entry(channel, macroblocks, aborted, bins):
+def end_entry(channel, macroblocks, aborted, bins, error=0):
     payload = KIND_END << 114
     payload |= (macroblocks & 0xFFFF) << 98
     payload |= aborted << 97
     payload |= (bins & 0xFFFFFFFF) << 65
-    return tag(channel, last=1) | payload
+    return tag(channel, last=1, error=error) | payload
 
 
 # slice header
@@ -140,8 +142,12 @@ class Truncated(Exception):
     pass
 
 
+class StreamError(Exception):
+    pass
+
+
 class ArithmeticDecoder:
-    def __init__(self, words, trace=None):
+    def __init__(self, words, trace=None, checked=False):
         self.words = words
         self.length = 64 * len(words)
         self.position = 0
@@ -149,6 +155,7 @@ class ArithmeticDecoder:
         self.range = 510
         self.offset = 0
         self.trace = trace
+        self.checked = checked
 
     def log(self, kind, value, context="", state=""):
         if self.trace:
@@ -158,6 +165,13 @@ class ArithmeticDecoder:
     def start(self):
         for _ in range(9):
             self.offset = self.offset << 1 | self.read()
+        self.check()
+
+    # eco2: the slice is abandoned once the offset reaches the range
+    def check(self):
+        if self.checked and self.offset >= self.range:
+            self.log("error", 1)
+            raise StreamError
 
     def read(self):
         if self.position >= self.length:
@@ -188,6 +202,7 @@ class ArithmeticDecoder:
             self.offset = self.offset << 1 | self.read()
         self.log("regular", value, index, "%02X" % contexts[index])
         self.bins += 1
+        self.check()
         return value
 
     def bypass(self):
@@ -197,10 +212,13 @@ class ArithmeticDecoder:
             self.offset -= self.range
         self.log("bypass", value)
         self.bins += 1
+        self.check()
         return value
 
     def terminate(self):
         self.range -= 2
+
+        # a 1 leaves the offset at or above the range, and ends the slice before any check
         if self.offset >= self.range:
             self.log("terminate", 1)
             self.bins += 1
@@ -210,6 +228,7 @@ class ArithmeticDecoder:
             self.offset = self.offset << 1 | self.read()
         self.log("terminate", 0)
         self.bins += 1
+        self.check()
         return 0
 
 
@@ -229,7 +248,10 @@ class Neighbor:
 
 
 class SliceDecoder:
-    def __init__(self, header, channel, table_words, trace=None):
+    def __init__(self, header, channel, table_words, trace=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
+        self.revision = revision
         self.header = header
         self.channel = channel
         self.table_words = table_words
@@ -244,6 +266,7 @@ class SliceDecoder:
         self.macroblocks = []
         self.completed = 0
         self.aborted = 0
+        self.error = 0
         self.trace = trace
 
     def emit(self, queues, value):
@@ -258,7 +281,7 @@ class SliceDecoder:
 
     def run(self, words):
         self.emit(QUEUE_BOTH, header_entry(self.channel, self.header))
-        self.engine = ArithmeticDecoder(words, self.trace)
+        self.engine = ArithmeticDecoder(words, self.trace, checked=self.revision == "eco2")
         try:
             self.engine.start()
             address = self.header.first_mb
@@ -268,7 +291,10 @@ class SliceDecoder:
                 address += 1
         except Truncated:
             self.aborted = 1
-        self.emit(QUEUE_BOTH, end_entry(self.channel, self.completed, self.aborted, self.engine.bins))
+        except StreamError:
+            self.aborted = 1
+            self.error = 1
+        self.emit(QUEUE_BOTH, end_entry(self.channel, self.completed, self.aborted, self.engine.bins, self.error))
         return self
 
     def neighbors(self, address):
@@ -293,6 +319,11 @@ class SliceDecoder:
         macroblock["layer"] = self.bin(3 + increment)
         self.layer = macroblock["layer"]
         queue = QUEUE_ROI if self.layer else QUEUE_BACKGROUND
+
+        # eco1: from here on a neighbor of the other layer is unavailable
+        if self.revision == "eco1":
+            left = left if left and left.layer == self.layer else None
+            top = top if top and top.layer == self.layer else None
 
         if not macroblock["skip"]:
             self.macroblock_header(macroblock, left, top, p_slice)
@@ -454,10 +485,10 @@ class SliceDecoder:
                 pending = []
 
 
-def decode_slice(header_word, words, table_words, channel, trace=None):
+def decode_slice(header_word, words, table_words, channel, trace=None, revision="base"):
     """Decode one slice; words is its bitstream without the slice header."""
     header = SliceHeader(header_word)
-    return SliceDecoder(header, channel, table_words, trace).run(words)
+    return SliceDecoder(header, channel, table_words, trace, revision).run(words)
 
 
 # block model in stream order
@@ -478,7 +509,8 @@ class Packet:
 
 
 class BlockModel:
-    def __init__(self, trace=None, traced=None):
+    def __init__(self, trace=None, traced=None, revision="base"):
+        self.revision = revision
         self.tables = [[0] * 256, [0] * 256]
         self.loaded = [[False] * 256, [False] * 256]
         self.map = 0b10
@@ -535,7 +567,8 @@ class BlockModel:
         for number in order:
             item = slices[number]
             trace = self.trace if number == self.traced else None
-            results[number] = decode_slice(item["header"], item["words"], item["table"], item["channel"], trace)
+            results[number] = decode_slice(item["header"], item["words"], item["table"], item["channel"], trace,
+                                           self.revision)
         return results
 
 
@@ -608,8 +641,9 @@ if __name__ == "__main__":
                              "byte, range and offset after the bin, bits read, value")
     parser.add_argument("--contexts", type=int, metavar="SLICE",
                         help="print the 256 context bank words that initialization writes for one slice")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="decoding process of a late change")
     arguments = parser.parse_args()
-    model = BlockModel(print, arguments.trace)
+    model = BlockModel(print, arguments.trace, arguments.revision)
     results = model.run(read_stream(arguments.stream))
     if arguments.contexts is not None:
         result = results[arguments.contexts]

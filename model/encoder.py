@@ -1,4 +1,4 @@
-from decoder import (QUEUE_BACKGROUND, QUEUE_BOTH, QUEUE_ROI, SLICE_P, SliceHeader, coefficient_entry,
+from decoder import (QUEUE_BACKGROUND, QUEUE_BOTH, QUEUE_ROI, REVISIONS, SLICE_P, SliceHeader, coefficient_entry,
                      end_entry, header_entry, macroblock_entry)
 from tables import NEXT_LPS, NEXT_MPS, RLPS
 
@@ -135,7 +135,11 @@ def block_order(macroblock):
 
 
 class SliceEncoder:
-    def __init__(self, slice_type, slice_qp, width, first_mb, channel, table_words):
+    def __init__(self, slice_type, slice_qp, width, first_mb, channel, table_words, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
+        self.revision = revision
+        self.table_words = table_words
         self.slice_type = slice_type
         self.slice_qp = slice_qp
         self.width = width or 256
@@ -202,6 +206,12 @@ class SliceEncoder:
             self.bin(sum(1 - mb["skip"] for mb in neighbors), record["skip"])
         self.bin(3 + sum(mb["layer"] for mb in neighbors), record["layer"])
         self.layer = record["layer"]
+
+        # eco1: from here on a neighbor of the other layer is unavailable
+        if self.revision == "eco1":
+            a = a if a is not None and a["layer"] == self.layer else None
+            b = b if b is not None and b["layer"] == self.layer else None
+            neighbors = [mb for mb in (a, b) if mb is not None]
 
         if not record["skip"]:
             self.prediction(record, a, b, neighbors)
@@ -521,10 +531,20 @@ class SyntaxGenerator:
         return levels
 
 
+def reencode(encoder, revision):
+    """Encode the macroblocks of an encoded slice again with the contexts of another revision."""
+    again = SliceEncoder(encoder.slice_type, encoder.slice_qp, encoder.header_word >> 48 & 255, encoder.first_mb,
+                         encoder.channel, encoder.table_words, revision)
+    for count, record in enumerate(encoder.records):
+        again.macroblock(record)
+        again.end_of_slice(int(count == len(encoder.records) - 1))
+    return again
+
+
 def encode_slice(rng, knobs, slice_type, slice_qp, width, first_mb, channel, table_words,
-                 bins=None, macroblocks=None):
+                 bins=None, macroblocks=None, revision="base"):
     """Generate and encode one slice, ending at a bin or macroblock count."""
-    encoder = SliceEncoder(slice_type, slice_qp, width, first_mb, channel, table_words)
+    encoder = SliceEncoder(slice_type, slice_qp, width, first_mb, channel, table_words, revision)
     generator = SyntaxGenerator(rng, knobs, slice_type, width, first_mb)
     address = first_mb
     while True:
