@@ -157,6 +157,9 @@ class SliceEncoder:
         self.events = [(0, QUEUE_BOTH, header_entry(channel, SliceHeader(self.header_word)))]
         self.end_flags = []
 
+        # macroblock number and context of every regular bin
+        self.selections = []
+
     @property
     def bins(self):
         return len(self.coder.needs)
@@ -164,6 +167,7 @@ class SliceEncoder:
     def bin(self, index, value):
         contexts = self.shared if index < 8 else self.banks[self.layer]
         self.coder.regular(contexts, index, value)
+        self.selections.append((len(self.records), index))
 
     def event(self, queues, entry):
         self.events.append((self.bins, queues, entry))

@@ -3,9 +3,9 @@ import os
 import random
 import sys
 
-from decoder import (PACKET_CONFIG, PACKET_SLICE, QUEUE_BACKGROUND, QUEUE_ROI, REVISIONS, SLICE_I, SLICE_P,
-                     STRAY_SLICE, BlockModel, Packet, decode_slice, expected_lines, read_expected,
-                     read_stream, stream_lines)
+from decoder import (PACKET_CONFIG, PACKET_SLICE, QUEUE_BACKGROUND, QUEUE_BOTH, QUEUE_ROI, REVISIONS, SLICE_I,
+                     SLICE_P, STRAY_SLICE, BlockModel, Packet, SliceDecoder, SliceHeader, decode_slice, end_entry,
+                     expected_lines, header_entry, read_expected, read_stream, stream_lines)
 from encoder import Knobs, encode_slice, reencode
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -59,6 +59,34 @@ class Slice:
         self.length = 64 * len(words)
         self.held = []
         self.entries, self.macroblocks, self.bins, self.aborted = encoder.predicted_entries(self.length)
+        self.error = 0
+        self.corrupted = False
+
+    # a corrupted bitstream has only the model's decoding to go by
+    def take(self, decoded):
+        self.entries = decoded.entries
+        self.macroblocks = decoded.completed
+        self.bins = decoded.engine.bins
+        self.aborted = decoded.aborted
+        self.error = decoded.error
+        self.corrupted = True
+
+
+class WatchedDecoder(SliceDecoder):
+    """Keeps the largest Exp-Golomb value of each order, to tell a corrupted slice that still conforms."""
+
+    def __init__(self, *arguments, **settings):
+        super().__init__(*arguments, **settings)
+        self.largest = {0: 0, 3: 0}
+
+    def exp_golomb(self, order):
+        value = super().exp_golomb(order)
+        self.largest[order] = max(self.largest[order], value)
+        return value
+
+    def conforms(self):
+        last = self.macroblocks[-1]["address"] if self.macroblocks else 0
+        return self.largest[3] + 9 <= 8191 and self.largest[0] + 15 <= 32767 and last <= 0xFFFF
 
 
 class Case:
@@ -102,7 +130,7 @@ class Case:
 
     def add_slice(self, slice_type, qp, width, first_mb, channel, bins=None, macroblocks=None, knobs=None,
                   packet_words=4, cut=None, empty_last=False, overlong=None, hold=None, later_channel=None,
-                  trailing=0):
+                  trailing=0, corrupt=None):
         number = len(self.slices)
         table = self.tables[self.map >> slice_type & 1]
         if None in table:
@@ -126,6 +154,10 @@ class Case:
             kept = min(kept, len(words) - 1)
             words = words[:kept]
             notes.append("cut to %d bitstream words" % kept)
+
+        decoded = None
+        if corrupt is not None:
+            words, decoded = self.corrupt(encoder, words, corrupt, notes)
 
         # Packet sizes are drawn for the base bitstream, so that a revision whose contexts give another length
         # keeps the random sequence, and with it the syntax of every later slice.
@@ -180,6 +212,8 @@ class Case:
             notes.append("%d packets of random words follow its end_of_slice_flag" % trailing)
 
         record = Slice(number, encoder, words, packets, notes, cut is not None)
+        if decoded is not None:
+            record.take(decoded)
         self.slices.append(record)
         if hold is None:
             self.packets.extend(packets)
@@ -190,6 +224,55 @@ class Case:
 
     def release(self, record):
         self.packets.extend(record.held)
+
+    # eco2 stream errors
+
+    def corrupt(self, encoder, words, corrupt, notes):
+        kind, value = corrupt
+        if kind == "start":
+            words = [words[0] & (1 << 55) - 1 | value << 55] + words[1:]
+            decoded = decode_slice(encoder.header_word, words, encoder.table_words, encoder.channel,
+                                   revision=self.revision)
+            header = header_entry(encoder.channel, SliceHeader(encoder.header_word))
+            wanted = [(QUEUE_BOTH, header), (QUEUE_BOTH, end_entry(encoder.channel, 0, 1, 0, error=1))]
+            if decoded.entries != wanted:
+                raise AssertionError("%s: a slice starting with %d is not abandoned" % (self.name, value))
+            notes.append("first 9 bitstream bits set to %d, abandoned before its first bin" % value)
+            return words, decoded
+
+        # Three bits are flipped after a chosen bin. Flips are drawn until the slice still conforms and ends
+        # as asked, by its end_of_slice_flag or by running out of bits.
+        fraction, ending = value
+        needs = encoder.coder.needs
+        clean = decode_slice(encoder.header_word, words, encoder.table_words, encoder.channel,
+                             revision=self.revision)
+        for _ in range(500):
+            start = needs[int(len(needs) * fraction) + self.uniform(0, 20)]
+            flips = sorted(set(start + self.uniform(0, 40) for _ in range(3)))
+            if flips[-1] >= 64 * len(words):
+                continue
+            trial = list(words)
+            for position in flips:
+                trial[position >> 6] ^= 1 << (63 - (position & 63))
+            header = SliceHeader(encoder.header_word)
+            decoded = WatchedDecoder(header, encoder.channel, encoder.table_words, revision=self.revision).run(trial)
+            if decoded.error:
+                raise AssertionError("%s: bits flipped in mid-slice abandon the slice" % self.name)
+            if not decoded.conforms() or decoded.aborted != (ending == "truncated"):
+                continue
+            if decoded.entries == clean.entries:
+                continue
+
+            # entries complete before the first flipped bit is read are the encoder's
+            intact = sum(1 for need in needs if need <= flips[0])
+            prefix = [(queues, entry) for count, queues, entry in encoder.events if count <= intact]
+            if decoded.entries[:len(prefix)] != prefix:
+                raise AssertionError("%s: entries before the flipped bits differ" % self.name)
+            notes.append("bitstream bits %s flipped, first read by bin %d of %d; %s after %d bins"
+                         % (", ".join(str(position) for position in flips), intact, len(needs),
+                            "truncated" if decoded.aborted else "ends", decoded.engine.bins))
+            return trial, decoded
+        raise ValueError("%s: no flips give a conforming slice that ends as asked" % self.name)
 
     def stray(self, number, channel, first, words, note):
         header = slice_packet_header(channel, first, 1)
@@ -218,6 +301,8 @@ class Case:
             if len(decoded.entries) != len(item.entries):
                 raise AssertionError("%s: %d entries, encoder gives %d"
                                      % (where, len(decoded.entries), len(item.entries)))
+            if item.corrupted:
+                continue
             complete = decoded.macroblocks[:decoded.completed]
             if complete != item.encoder.records[:item.macroblocks]:
                 for index, (got, want) in enumerate(zip(complete, item.encoder.records)):
@@ -242,7 +327,7 @@ class Case:
             lines.append("%5d %7d %4s %3d %5d %8d %7d %5d %6d %4d %4d %4d  %s" % (
                 item.number, encoder.channel, "IP"[encoder.slice_type], encoder.slice_qp, encoder.width,
                 encoder.first_mb, len(item.packets), len(item.words), item.bins, item.macroblocks, roi,
-                background, "aborted" if item.aborted else "complete"))
+                background, "error" if item.error else ("aborted" if item.aborted else "complete")))
         total = sum(item.bins for item in self.slices)
         lines.append("")
         lines.append("%d slices, %d bins, %d macroblocks" % (
@@ -490,6 +575,226 @@ def edges(revision="base"):
     return case
 
 
+# eco1: neighbors of the other layer
+
+def element(index):
+    if index < 24:
+        return "mb_type"
+    if index < 40:
+        return ("mvd_x", "mvd_y")[index >= 32]
+    if index < 44:
+        return "cbp_luma"
+    if index < 52:
+        return "cbp_chroma"
+    if index < 64:
+        return "mb_qp_delta"
+    return ("flag_luma", "flag_dc", "flag_ac")[(index - 64) // 44]
+
+
+def layer_changes(encoder):
+    """Regular bins of an eco1 slice whose context the base rule would select differently."""
+    base = reencode(encoder, "base")
+    changes = []
+    for (number, old), (_, new) in zip(base.selections, encoder.selections):
+        record = encoder.records[number]
+        address = record["address"]
+        left = encoder.left_of(address)
+        top = encoder.above(address)
+        name = element(new)
+        if old == new:
+            # mb_qp_delta follows the previous macroblock of the slice, whatever its layer
+            previous = encoder.records[number - 1] if number else None
+            if (name == "mb_qp_delta" and new < 54 and previous and previous["qp_delta"]
+                    and previous["layer"] != record["layer"]):
+                changes.append((name, "previous", record, encoder))
+            continue
+
+        # increments of condA + 2 condB show the side, the others need the neighbors' fields
+        if name in ("mb_type", "mvd_x", "mvd_y"):
+            component = name == "mvd_y"
+            sides = []
+            for side, neighbor in (("A", left), ("B", top)):
+                if neighbor is None or neighbor["layer"] == record["layer"]:
+                    continue
+                if name == "mb_type" and not neighbor["skip"] and neighbor["mb_type"]:
+                    sides.append(side)
+                if name != "mb_type" and neighbor["mvd"][component]:
+                    sides.append(side)
+        else:
+            sides = [side for side, bit in (("A", 1), ("B", 2)) if (old - new) & bit]
+        for side in sides:
+            changes.append((name, side, record, encoder))
+    return changes
+
+
+def positions(record, encoder, side):
+    address = record["address"]
+    width = encoder.width
+    column = address % width
+    found = []
+    if column == 0:
+        found.append("first column")
+    if column == width - 1:
+        found.append("last column")
+    if address < width:
+        found.append("first row")
+    elif address - width < encoder.first_mb:
+        found.append("first row of a slice")
+    elif address - width == encoder.first_mb:
+        found.append("below a slice's first macroblock")
+    if side in ("A", "B"):
+        neighbor = encoder.left_of(address) if side == "A" else encoder.above(address)
+        if neighbor["skip"]:
+            found.append("skipped neighbor")
+    return found
+
+
+ECO1_ELEMENTS = ["mb_type", "mvd_x", "mvd_y", "cbp_luma", "cbp_chroma", "flag_luma", "flag_dc", "flag_ac"]
+ECO1_POSITIONS = [("first column", "B"), ("last column", "A"), ("last column", "B"), ("first row", "A"),
+                  ("first row of a slice", "A"), ("below a slice's first macroblock", "B"),
+                  ("skipped neighbor", "A"), ("skipped neighbor", "B")]
+DIRECTIONS = ("ROI over background", "background over ROI")
+
+
+def layer_coverage(case):
+    """Count the changed bins by what they cover, and name every combination that no bin reaches."""
+    counts = {}
+
+    def count(key):
+        counts[key] = counts.get(key, 0) + 1
+
+    for item in case.slices:
+        for name, side, record, encoder in layer_changes(item.encoder):
+            slice_type = "IP"[encoder.slice_type]
+            direction = DIRECTIONS[1 - record["layer"]]
+            count((name, side, direction, slice_type))
+            for position in positions(record, encoder, side):
+                count((position, side, direction, slice_type))
+
+    missing = []
+    for direction in DIRECTIONS:
+        for slice_type in "IP":
+            for name in ECO1_ELEMENTS + ["mb_qp_delta"]:
+                if name.startswith("mvd") and slice_type == "I":
+                    continue
+                for side in (("previous",) if name == "mb_qp_delta" else ("A", "B")):
+                    if not counts.get((name, side, direction, slice_type)):
+                        missing.append((name, side, direction, slice_type))
+            for position, side in ECO1_POSITIONS:
+                if position == "skipped neighbor" and slice_type == "I":
+                    continue
+                if not counts.get((position, side, direction, slice_type)):
+                    missing.append((position, side, direction, slice_type))
+    return counts, missing
+
+
+def coverage_lines(counts):
+    lines = ["Regular bins whose context the neighbor layer rule changes, by neighbor (A left, B top), current",
+             "macroblock over a neighbor of the other layer, and slice type. The mb_qp_delta row counts bins",
+             "that follow a macroblock of the other layer with a nonzero mb_qp_delta, whose context stays.",
+             "",
+             ("%-34s %4s %-9s %-9s %-9s %-9s" % ("", "", "ROI I", "ROI P", "bg I", "bg P")).rstrip()]
+    rows = [(name, side) for name in ECO1_ELEMENTS for side in ("A", "B")] + [("mb_qp_delta", "previous")]
+    rows += ECO1_POSITIONS
+    for name, side in rows:
+        cells = []
+        for direction in DIRECTIONS:
+            for slice_type in "IP":
+                cells.append("%-9d" % counts.get((name, side, direction, slice_type), 0))
+        lines.append(("%-34s %4s %s" % (name, side if side != "previous" else "", " ".join(cells))).rstrip())
+    return lines
+
+
+def neighbor_layer(revision="eco1"):
+    case = Case("neighbor_layer", 201, "neighbors of the other layer on the left and on top at picture edges and "
+                "slice starts, in I and P slices", revision)
+    case.load_tables()
+    case.set_map(0b10)
+    knobs = dict(layer=("random", 0.5), quadrant=0.5, chroma=(0.3, 0.35, 0.35), block=0.6, qp_delta=0.4,
+                 medium_mvd=0.3, density=0.4)
+    plans = [
+        (SLICE_I, 5, 0, 40),
+        (SLICE_P, 5, 0, 50),
+        (SLICE_I, 7, 23, 40),
+        (SLICE_P, 7, 30, 50),
+        (SLICE_I, 3, 0, 30),
+        (SLICE_P, 3, 8, 40),
+        (SLICE_I, 11, 60, 45),
+        (SLICE_P, 11, 17, 60),
+        (SLICE_I, 1, 0, 12),
+        (SLICE_P, 2, 5, 24),
+        (SLICE_P, 4, 6, 14),
+        (SLICE_P, 6, 9, 16),
+        (SLICE_P, 9, 12, 20),
+        (SLICE_I, 6, 3, 14),
+    ]
+    for number, (slice_type, width, first_mb, macroblocks) in enumerate(plans):
+        skip = 0.25 if slice_type == SLICE_P else 0.0
+        case.add_slice(slice_type, case.uniform(24, 36), width, first_mb, 8 + number, macroblocks=macroblocks,
+                       knobs=Knobs(skip=skip, **knobs))
+
+    # With an odd width, the macroblock below the slice's first one has the other layer.
+    for number, (slice_type, layer) in enumerate(((SLICE_P, 0), (SLICE_P, 1), (SLICE_I, 0))):
+        case.add_slice(slice_type, case.uniform(24, 36), 5, 7 + 3 * number, 2 + number, macroblocks=12,
+                       knobs=Knobs(skip=0.1, **dict(knobs, layer=("alternate", layer))))
+    counts, missing = layer_coverage(case)
+    if missing:
+        raise AssertionError("neighbor_layer reaches no bin for %s" % missing)
+    case.rules += coverage_lines(counts)
+    return case
+
+
+# eco2: stream errors
+
+def stream_error(revision="eco2"):
+    case = Case("stream_error", 301, "slices whose first 9 bits are 510 or 511 among running slices, and slices "
+                "with bits flipped in mid-slice", revision)
+    case.rules.append("Slices come in groups of four, so that a sender that starts slices on the engines in turn gives")
+    case.rules.append("each engine one of each kind. In slices 0 to 31 the slice at place g mod 4 of group g has")
+    case.rules.append("its first 9 bits set to 510 (groups 0 to 3) or 511 (groups 4 to 7), while the other engines")
+    case.rules.append("decode. Slices 32 to 35 have three bits flipped after some bins, and slices 36 to 39 follow")
+    case.rules.append("them on the same engines.")
+    case.load_tables()
+    case.set_map(0b10)
+
+    def ordinary(slice_type):
+        case.add_slice(slice_type, case.uniform(24, 38), case.uniform(8, 40), case.uniform(0, 300),
+                       case.uniform(0, 31), bins=case.uniform(600, 1200))
+
+    for group in range(8):
+        for place in range(4):
+            if place != group % 4:
+                ordinary((SLICE_I, SLICE_P)[(group + place) & 1])
+                continue
+
+            # one slice fits its first packet, the others leave packets to drain, some after their end
+            slice_type = (SLICE_I, SLICE_P)[(group + group // 4) & 1]
+            size = dict(macroblocks=1, knobs=Knobs(quadrant=0.0, chroma=(1.0, 0.0, 0.0))) if group == 2 else \
+                dict(bins=700)
+            case.add_slice(slice_type, case.uniform(24, 38), 20, case.uniform(0, 100), case.uniform(0, 31),
+                           trailing=(1, 0, 0, 2, 0, 1, 2, 0)[group], corrupt=("start", 510 if group < 4 else 511),
+                           **size)
+    for place, ending in enumerate(("ends", "truncated", "ends", "truncated")):
+        case.add_slice((SLICE_P, SLICE_I)[place & 1], case.uniform(24, 38), 20, case.uniform(0, 100),
+                       case.uniform(0, 31), bins=900, corrupt=("flip", (0.3 + 0.1 * place, ending)))
+    for place in range(4):
+        ordinary((SLICE_I, SLICE_P)[place & 1])
+    return case
+
+
+def error_reset(revision="eco2"):
+    case = Case("error_reset", 302, "abandoned slices, each followed by an ordinary slice, for resets swept around "
+                "the abort", revision)
+    case.rules.append("Every slice is meant for one engine. Slices 0 and 2 have their first 9 bits set to 510 and")
+    case.rules.append("511 and leave three packets to drain, and slices 1 and 3 decode after them.")
+    case.load_tables()
+    case.set_map(0b10)
+    for number, slice_type in enumerate((SLICE_P, SLICE_I, SLICE_I, SLICE_P)):
+        corrupt = ("start", 511 if number == 2 else 510) if number % 2 == 0 else None
+        case.add_slice(slice_type, 30 + number, 22, 40 * number, 6 + number, bins=600, corrupt=corrupt)
+    return case
+
+
 BUILDERS = [workload, short, layer_switch, wide, config_live, truncated, reset, drop, edges]
 
 # Base cases with a neighbor of the other layer whose condition is set, so their streams decode differently
@@ -498,8 +803,8 @@ REENCODED = ["workload", "short", "layer_switch", "wide", "truncated", "reset", 
 
 REVISION_BUILDERS = {
     "base": BUILDERS,
-    "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED],
-    "eco2": [],
+    "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED] + [neighbor_layer],
+    "eco2": [stream_error, error_reset],
 }
 
 
