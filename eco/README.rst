@@ -33,8 +33,8 @@ taking a run of its own.
      - once the run's own test has ended with every slice decoded, the test ``TEST`` on the case of that name,
        with the engines idle
 
-The ``eco2`` patch also adds the tests ``stream_error`` and ``error_reset`` and lets the sender start slices
-on one engine only. The bench still looks at nothing but the ports, so it runs on the netlists unchanged.
+The ``eco2`` patch also adds the tests ``stream_error`` and ``error_reset``. For the second, the sender can
+start slices on one engine only and send the case again after a fabric reset without its table writes. The bench still looks at nothing but the ports, so it runs on the netlists unchanged.
 
 eco1
 ----
@@ -121,18 +121,20 @@ keeps the error bit 0, so their expected entries are the same under ``eco2``.
        reset sweep below
      - as above, and a reset of either domain in the cycle after the abort
 
-The test ``error_reset`` first plays its case without a reset and measures, on the ports, the ``clk`` cycles
-from the header entry of slice 0 to its end entry. The count starts at the header entry because it is on the
-core clock like the abort, while the first packet is accepted on the fabric clock and crosses with a cycle of
-jitter. The engines are otherwise idle and the tables written, so the initialization waits for nothing and
-the abort lies at the same offset from the header entry in every play. The case is then played once for every
-offset, with a reset asserted 0.2 ns after the ``clk`` edge at that offset, and each reset restarts the case.
+The test ``error_reset`` plays its case once with its table writes and once without, and measures on the
+ports the ``clk`` cycles from the header entry of slice 0 to its end entry. The count starts at the header
+entry because it is on the core clock like the abort, while the first packet is accepted on the fabric clock
+and crosses with a cycle of jitter. The other engines are idle and no table write is pending, so the
+initialization waits for nothing and the abort lies at the same offset from the header entry in every play.
+The case is then played once for every offset, without its table writes, with a reset asserted 0.2 ns after
+the ``clk`` edge at that offset. Each reset starts the case again, and the next play checks that the engine
+decodes its next slice.
 
 A fabric reset sweeps from 48 cycles before the end entry to 2 after it. A fabric reset that reaches the
 engine before the abort gives end entries without the error bit, and one that comes after leaves the error
-entries, so the outcomes must switch once. The first offset with the error bit is the one whose reset
-reaches the engine in the cycle after the abort, or in the abort's own cycle if the engine lets the error win
-there, and then the next offset is. The core reset has a synchronizer of its own, and the specification lets
-either reset take up to 10 ns (11 cycles) to act, so the core reset sweeps 12 cycles either side of that
-offset, and on to the end entry. Its outcomes switch once from no end entry to the error entries. Every reset
-is followed by the next play, which checks that the engine decodes its next slice.
+entries, so the outcomes must switch once. The first offset with the error bit is the one whose reset reaches
+the engine in the cycle after the abort, or in the abort's own cycle if the engine lets the error win there,
+and then the next offset is. The core reset has a synchronizer of its own, and the specification lets either
+reset take up to 10 ns (11 cycles) to act, so the core reset sweeps 12 cycles either side of that offset, and
+on to the end entry. Its outcomes switch once from no end entry to the error entries, and the switch gives
+the cycles that the core reset takes to empty the queues.

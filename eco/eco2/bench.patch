@@ -28,7 +28,7 @@ index 98cd5d6..32e1f0e 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index e570984..bf9e2de 100644
+index e570984..74443ad 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -40,23 +40,25 @@ index e570984..bf9e2de 100644
    int unsigned seed;
    int reset_at;
    int top_errors = 0;
-@@ -41,6 +43,7 @@ module dingle_ed_tb;
+@@ -41,6 +43,8 @@ module dingle_ed_tb;
    logic scan_mode = 1'b0;
    logic pause = 1'b0;
    logic [3:0] first_engine = 4'hf;
 +  logic [3:0] only_engine = 4'hf;
++  logic tables_kept = 1'b0;
    logic late_tail = 1'b0;
    logic [7:0] gap_percent = 8'd0;
    logic [7:0] junk_percent = 8'd0;
-@@ -104,6 +107,7 @@ module dingle_ed_tb;
+@@ -104,6 +108,8 @@ module dingle_ed_tb;
      .reserved         (reserved),
      .pause            (pause),
      .first_engine     (first_engine),
 +    .only_engine      (only_engine),
++    .tables_kept      (tables_kept),
      .late_tail        (late_tail),
      .s_axis_tdata     (s_axis_tdata),
      .s_axis_tlast     (s_axis_tlast),
-@@ -480,19 +484,198 @@ module dingle_ed_tb;
+@@ -480,19 +486,207 @@ module dingle_ed_tb;
      #0.1 first_engine = 4'hf;
    endtask
  
@@ -113,7 +115,7 @@ index e570984..bf9e2de 100644
 +    quiet = 0;
 +    while (quiet < 100) begin
 +      @(posedge fabric_clk);
-+      quiet = (s_axis_tvalid && s_axis_tready) ? 0 : quiet + 1;
++      quiet = s_axis_tready && !s_axis_tvalid ? quiet + 1 : 0;
 +    end
 +    sweep_header = -1;
 +    sweep_end = -1;
@@ -185,7 +187,13 @@ index e570984..bf9e2de 100644
 +    byte outcome;
 +    string outcomes;
 +
-+    // the whole case once without a reset, which gives the span from header entry to end entry
++    // The case is played once with its table writes, and then once without, which gives the span from the
++    // header entry to the end entry. Every later play goes without them.
++    release_start();
++    wait_finished();
++    hold_starts = 1'b1;
++    tables_kept = 1'b1;
++    sender.replay();
 +    release_start();
 +    wait (sweep_end >= 0);
 +    if (!sweep_error)
@@ -194,6 +202,7 @@ index e570984..bf9e2de 100644
 +    if (span <= SWEEP_BEFORE)
 +      fail($sformatf("end entry %0d cycles after the header entry, too soon for the sweep", span));
 +    wait_finished();
++    hold_starts = 1'b1;
 +    sender.replay();
 +
 +    // A fabric reset that reaches the engine before the abort aborts the slice without the error tag. The
@@ -229,6 +238,8 @@ index e570984..bf9e2de 100644
 +             outcomes);
 +    if (core_flip < 0)
 +      fail("core reset sweep does not go from no end entry to the error tag once");
++    else
++      $display("NOTE core reset empties the queues %0d cycles after its port falls", span + 1 - first - core_flip);
 +
 +    // the case once more after the last reset
 +    release_start();
@@ -266,7 +277,7 @@ index e570984..bf9e2de 100644
        "backpressure": begin
          vary_ready = 1'b1;
          gap_percent = 8'd10;
-@@ -508,9 +691,35 @@ module dingle_ed_tb;
+@@ -508,9 +702,35 @@ module dingle_ed_tb;
          gap_percent = 8'd10;
          junk_percent = 8'd15;
        end
@@ -302,7 +313,7 @@ index e570984..bf9e2de 100644
      if ($value$plusargs("gaps=%d", value))
        gap_percent = 8'(value);
      if ($value$plusargs("junk=%d", value))
-@@ -545,6 +754,24 @@ module dingle_ed_tb;
+@@ -545,6 +765,24 @@ module dingle_ed_tb;
        if (test_name == "workload")
          $display("FIGURE cycles_per_bin %0.3f", real'(busy_total) / real'(bin_total));
      end
@@ -388,18 +399,19 @@ index de700c7..5f9c1b7 100644
    initial begin
      instance_count = 0;
 diff --git a/tb/stream_sender.sv b/tb/stream_sender.sv
-index 6cf75af..4bf3800 100644
+index 6cf75af..ddd3c15 100644
 --- a/tb/stream_sender.sv
 +++ b/tb/stream_sender.sv
-@@ -12,6 +12,7 @@ module stream_sender #(
+@@ -12,6 +12,8 @@ module stream_sender #(
    input  logic [3:0]  reserved,
    input  logic        pause,
    input  logic [3:0]  first_engine,
 +  input  logic [3:0]  only_engine,
++  input  logic        tables_kept,
    input  logic        late_tail,
    output logic [63:0] s_axis_tdata,
    output logic        s_axis_tlast,
-@@ -55,7 +56,7 @@ module stream_sender #(
+@@ -55,7 +57,7 @@ module stream_sender #(
    int ordered_count;
    int slice_head [SLICE_LIMIT];
    int slice_tail [SLICE_LIMIT];
@@ -408,7 +420,7 @@ index 6cf75af..4bf3800 100644
    int run_errors;
  
    // sender state
-@@ -114,21 +115,16 @@ module stream_sender #(
+@@ -114,21 +116,16 @@ module stream_sender #(
      return packet_slice[packet] < 0 && header[63:62] == 2'd1 && header[61:60] <= 2'd1;
    endfunction
  
@@ -433,7 +445,7 @@ index 6cf75af..4bf3800 100644
      for (int s = 0; s < SLICE_LIMIT; s++) begin
        slice_head[s] = -1;
        slice_tail[s] = -1;
-@@ -140,7 +136,7 @@ module stream_sender #(
+@@ -140,7 +137,7 @@ module stream_sender #(
      while (stream[line][79:76] != 4'hf) begin
        kind = stream[line][79:76];
        if ((kind != 4'd1 && kind != 4'd2) || packet_count == PACKET_LIMIT || line >= WORD_LIMIT - 8) begin
@@ -442,7 +454,7 @@ index 6cf75af..4bf3800 100644
          case_errors++;
          break;
        end
-@@ -163,7 +159,7 @@ module stream_sender #(
+@@ -163,7 +160,7 @@ module stream_sender #(
            slice_head[slice] = packet_count;
            ordered[ordered_count++] = packet_count;
            if (!stream[first_line][53]) begin
@@ -451,7 +463,7 @@ index 6cf75af..4bf3800 100644
              case_errors++;
            end
          end else begin
-@@ -175,10 +171,12 @@ module stream_sender #(
+@@ -175,10 +172,12 @@ module stream_sender #(
      end
  
      if (packet_count == 0) begin
@@ -466,7 +478,7 @@ index 6cf75af..4bf3800 100644
  
    task automatic restart_case();
      ordered_next = 0;
-@@ -188,6 +186,12 @@ module stream_sender #(
+@@ -188,9 +187,16 @@ module stream_sender #(
      end
    endtask
  
@@ -476,10 +488,15 @@ index 6cf75af..4bf3800 100644
 +    skip_tables = 1;
 +  endtask
 +
++  // the init tables keep their contents through a fabric reset, so the case can go again without its writes
    task automatic reset_sender();
      restart_case();
-     skip_tables = 0;
-@@ -291,6 +295,8 @@ module stream_sender #(
+-    skip_tables = 0;
++    skip_tables = tables_kept;
+     for (int e = 0; e < 8; e++) begin
+       state[e] = AWAIT;
+       credit[e] = 0;
+@@ -291,6 +297,8 @@ module stream_sender #(
    function automatic int free_engine_for_start();
      int choices [8];
      int count;
