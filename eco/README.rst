@@ -45,6 +45,28 @@ the same seed and the same syntax elements, in ``eco/eco1/cases`` under the same
 that the new encoding decodes to the base case's entries, and that the base stream does not. Eight of the nine
 base cases need it. ``config_live`` decodes the same under both rules and runs unchanged.
 
+.. list-table:: Base slices that decode differently under eco1
+   :header-rows: 1
+
+   * - Case
+     - Slices
+   * - ``workload``
+     - all but 18 and 26
+   * - ``short``
+     - 0, 1, 4, 5, 6, 7
+   * - ``layer_switch``
+     - 0, 1, 4, 5
+   * - ``wide``
+     - 0, 1
+   * - ``truncated``
+     - 6, 13, 15
+   * - ``reset``
+     - 14
+   * - ``drop``
+     - 0
+   * - ``edges``
+     - 1, 7
+
 The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the same 20 words, which now hold
 935 bins instead of 929, so it has one coefficient entry more. The entries that both cuts complete are equal.
 
