@@ -160,3 +160,15 @@ and then the next offset is. The core reset has a synchronizer of its own, and t
 reset take up to 10 ns (11 cycles) to act, so the core reset sweeps 12 cycles either side of that offset, and
 on to the end entry. Its outcomes switch once from no end entry to the error entries, and the switch gives
 the cycles that the core reset takes to empty the queues.
+
+Open failure
+------------
+
+A fabric reset whose abort reaches an engine in the cycle in which the engine pushes its end entry makes it
+push a second end entry, although the slice has already closed. The base engine does this at an ordinary
+slice end, which no base run reaches. It showed when ``error_reset`` was played with ordinary slices on the
+base RTL, a fabric reset 13 cycles before the end entry leaving an aborted copy after it. The ``eco2`` engine
+does it at the abort of an abandoned slice, and ``error_reset`` finds it at the first offset after the abort,
+where the end entry ``337c0002000000000000000000000000`` of engine 3 leaves each queue twice. The run
+``reset_core`` of ``eco2`` fails on it. An abort that meets the push of the end entry must leave the entry as
+pushed.
