@@ -34,7 +34,8 @@ taking a run of its own.
        with the engines idle
 
 The ``eco2`` patch also adds the tests ``stream_error`` and ``error_reset``. For the second, the sender can
-start slices on one engine only and send the case again after a fabric reset without its table writes. The bench still looks at nothing but the ports, so it runs on the netlists unchanged.
+start slices on one engine only and send the case again after a fabric reset without its table writes. The
+bench still looks at nothing but the ports, so it runs on the netlists unchanged.
 
 eco1
 ----
@@ -91,7 +92,8 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
      - Covers
      - Rule
    * - ``neighbor_layer``
-     - 17 I and P slices of widths 1 to 11 with random layers, starting in the first row and in mid-row. Every
+     - 17 I and P slices of widths 1 to 11 with random or alternating layers, starting in the first row and
+       in mid-row. Every
        affected element (``mb_type``, the sums of ``mvd_x`` and ``mvd_y``, both coded block patterns and
        ``coded_block_flag`` of luma, chroma DC and chroma AC) meets a left and a top neighbor of the other
        layer, in both directions of layer switch, in I and P slices. So do the first column, the last column,
@@ -132,9 +134,9 @@ keeps the error bit 0, so their expected entries are the same under ``eco2``.
      - 40 slices on the engines in turn, with the packet that closes each slice held back, gaps in the stream
        and varying queue ready. Every engine gets one slice starting with 510 and one with 511, I and P,
        while the other engines decode, and the next slice on that engine decodes after it. Most of them
-       leave packets to drain, some after their end, and one fits its first packet. Four slices have three
-       bits flipped after some bins, two of which then end by their ``end_of_slice_flag`` and two run out of
-       bits, and a slice follows each on its engine.
+       leave packets to drain, some after their end, and one fits its first packet. Four slices have two or
+       three bits flipped after some bins, two of which then end by their ``end_of_slice_flag`` and two run
+       out of bits, and a slice follows each on its engine.
      - the check at the slice start abandons the slice with 0 bins and 0 macroblocks, the end entries on
        both queues carry the aborted and error bits, and the rest of the slice's packets are credited before
        the idle message. Corruption after the first bin decodes to other bins without an abort.

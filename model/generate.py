@@ -240,7 +240,7 @@ class Case:
             notes.append("first 9 bitstream bits set to %d, abandoned before its first bin" % value)
             return words, decoded
 
-        # Three bits are flipped after a chosen bin. Flips are drawn until the slice still conforms and ends
+        # Up to three bits are flipped after a chosen bin. Flips are drawn until the slice still conforms and ends
         # as asked, by its end_of_slice_flag or by running out of bits.
         fraction, ending = value
         needs = encoder.coder.needs
@@ -752,7 +752,7 @@ def stream_error(revision="eco2"):
     case.rules.append("Slices come in groups of four, so that a sender that starts slices on the engines in turn gives")
     case.rules.append("each engine one of each kind. In slices 0 to 31 the slice at place g mod 4 of group g has")
     case.rules.append("its first 9 bits set to 510 (groups 0 to 3) or 511 (groups 4 to 7), while the other engines")
-    case.rules.append("decode. Slices 32 to 35 have three bits flipped after some bins, and slices 36 to 39 follow")
+    case.rules.append("decode. Slices 32 to 35 have bits flipped after some bins, and slices 36 to 39 follow")
     case.rules.append("them on the same engines.")
     case.load_tables()
     case.set_map(0b10)
