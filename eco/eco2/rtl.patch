@@ -1,5 +1,5 @@
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 59d3ce6..6be4078 100644
+index 59d3ce6..6646469 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
 @@ -41,6 +41,7 @@ module engine (
@@ -61,6 +61,19 @@ index 59d3ce6..6be4078 100644
              state <= S_DECODE;
            else if (end_seen && available < 7'd9) begin
              state <= S_FINISH;
+@@ -436,9 +451,11 @@ module engine (
+         end
+       endcase
+ 
++      // an abort in the cycle of the end entry leaves the slice to drain, because that entry
++      // already closes it and a second end entry would follow
+       if (abort && state != S_IDLE) begin
+         discard <= 1'b1;
+-        if (state == S_INIT || state == S_START || state == S_DECODE || state == S_FINISH) begin
++        if (state == S_INIT || state == S_START || state == S_DECODE || (state == S_FINISH && !push_end)) begin
+           state <= S_FINISH;
+           aborted <= 1'b1;
+         end
 diff --git a/rtl/entry_packer.sv b/rtl/entry_packer.sv
 index 2372d85..8e4411e 100644
 --- a/rtl/entry_packer.sv
