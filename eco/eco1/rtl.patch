@@ -52,7 +52,7 @@ index 59d3ce6..7dbfece 100644
      .next_layer_increment(next_layer_increment),
      .address(address)
 diff --git a/rtl/neighbor_store.sv b/rtl/neighbor_store.sv
-index 45ad911..4fadb7a 100644
+index 45ad911..29a2038 100644
 --- a/rtl/neighbor_store.sv
 +++ b/rtl/neighbor_store.sv
 @@ -9,6 +9,8 @@ module neighbor_store (
@@ -102,10 +102,10 @@ index 45ad911..4fadb7a 100644
 +  assign next_mvd_y = (next_left_joins ? {1'b0, record_right[20:15]} : 7'd0)
                      + (next_top_ok ? {1'b0, next_top_record[20:15]} : 7'd0);
    assign next_increments = {
++    2'(next_left && record_right[2] && !record_right[1]) + 2'(next_top_ok && next_top_record[2] && !next_top_record[1]),
      layer_increment_now,
 -    2'(next_left && record_right[2]) + 2'(next_top_ok && next_top_record[2]),
 +    2'(next_left && record_right[2] && record_right[1]) + 2'(next_top_ok && next_top_record[2] && next_top_record[1]),
-+    2'(next_left && record_right[2] && !record_right[1]) + 2'(next_top_ok && next_top_record[2] && !next_top_record[1]),
      mvd_increment(next_mvd_x),
      mvd_increment(next_mvd_y),
      next_left && !record_right[4],
@@ -120,7 +120,7 @@ index 45ad911..4fadb7a 100644
 +  logic top_layer;
 +
 +  assign left_layer = left_available && record_right[1];
-+  assign top_layer = increments[17] || (increments[16] && !left_layer);
++  assign top_layer = increments[15] || (increments[14] && !left_layer);
 +
 +  // the left neighbor's own increments are formed from its record in the snapshot, which holds
 +  // for the whole macroblock. They trail the advance by two cycles, which is safe because their
@@ -153,7 +153,7 @@ index 45ad911..4fadb7a 100644
        next_top <= read_bypass ? snapshot : line_rdata[30:0];
    end
 diff --git a/rtl/syntax_parser.sv b/rtl/syntax_parser.sv
-index c72374d..90e79a5 100644
+index c72374d..6ddbb3e 100644
 --- a/rtl/syntax_parser.sv
 +++ b/rtl/syntax_parser.sv
 @@ -16,7 +16,8 @@ module syntax_parser (
@@ -194,7 +194,7 @@ index c72374d..90e79a5 100644
 -          luma_top0, luma_top1, chroma_increment0, chroma_increment1} = increments;
 +  // the neighbor store clears the availability of a neighbor of the other layer as the layer flag
 +  // is decoded, which removes it from the increments of the later elements
-+  assign {layer_increment, type_increment[1], type_increment[0], joint_mvd_increment[0], joint_mvd_increment[1],
++  assign {type_increment[0], layer_increment, type_increment[1], joint_mvd_increment[0], joint_mvd_increment[1],
 +          luma_left0, luma_left2, luma_top0, luma_top1, chroma_increment0, chroma_increment1}
 +         = increments & {10'h3ff, left_available, left_available, top_available, top_available, top_available,
 +                         left_available, top_available, left_available};
