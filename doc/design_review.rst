@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below was shown with a
 concrete failing case, and each fix is now part of the specification. Rows 1 to 14 come from that review and
-rows 15 to 20 from a second reading of the plan. A covering check marked "planned" does not exist yet.
+rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a late change. A covering check marked "planned" does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,11 @@ rows 15 to 20 from a second reading of the plan. A covering check marked "planne
      - An engine is woken when the dispatcher decodes the header of a slice's first packet, which is held
        until the engine's gate enable is set. The gate closes again when the engine is idle.
      - idle, idle-power script (``checks/idle_power.py``)
+   * - 21
+     - A fabric reset whose abort reaches an engine in the cycle that the engine pushes its end entry leaves the
+       engine finishing, so it pushes a second, aborted end entry for the same slice. Found by the eco2 reset
+       sweep after the RTL freeze.
+     - medium
+     - eco2 keeps the pushed entry (the abort no longer overrides the cycle of the push). The base and eco1
+       keep the fault, because their RTL is frozen. A consumer sees it only after a fabric reset.
+     - eco2 error_reset. No base run reaches that cycle.
