@@ -117,6 +117,8 @@ $(BUILD)/placed.png: $(call stamps,scripts/picture.tcl $(BUILD)/placed.odb)
 model:
 	python3 model/generate.py
 	python3 model/generate.py --check
+	for revision in $(REVISIONS); do python3 model/generate.py --revision $$revision && \
+		python3 model/generate.py --revision $$revision --check; done
 
 # the README's picture is the placed layout, scaled down and committed
 readme-picture: $(BUILD)/placed.png
@@ -158,6 +160,9 @@ check-idle-power: $(BUILD)/final.odb
 faults: $(BUILD)/final.odb
 	LAYOUT="$(LAYOUT)" LEFS="$(LEFS)" SLVT_CELLS='$(SLVT_CELLS)' bash checks/faults/plant.sh $(BUILD) $(BUILD)/faults
 
+# late changes, each a revision of the routed base
+REVISIONS = eco1 eco2
+
 # sign-off
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 
@@ -178,6 +183,7 @@ ci: sram-views
 	$(STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(BUILD)/signoff_function
 	$(STEP) model-compare python3 model/generate.py --compare
+	for revision in $(REVISIONS); do $(STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
 	$(STEP) flow $(MAKE) final
 	$(STEP) equiv-final $(MAKE) equiv-final
 	$(STEP) early $(MAKE) early
