@@ -568,6 +568,14 @@ sources. Two revisions are built from the base, each with one change, and each k
 Each revision is signed off with the base limits, a ``[frozen]`` table and its own limits on cells added and
 moved, as the variants ``dingle_ed-eco1`` and ``dingle_ed-eco2`` of one configuration.
 
+The base leaves little hold headroom. Sign-off measures +7.9 ps at FF (:doc:`../runs/10_placement_weights_signoff`)
+and the flow's own final report +3.4 ps, because the flow repairs hold with a margin of 0 and its extraction
+differs from sign-off's. A late change adds cells beside the recurrence, whose short paths set this margin. The
+late-change script therefore times the revision at SS and FF on extracted wires after its incremental route,
+and repairs hold only at the endpoints that the change made miss, so that no endpoint that still meets hold
+gets a buffer and the cell limit is spent on the change. Sign-off then holds each revision to hold at SS and
+FF with OCV and uncertainty, as it holds the base.
+
 Size
 ----
 
