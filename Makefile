@@ -50,6 +50,7 @@ common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
 .PHONY: equiv-final views picture readme-picture model check-floorplan early ci signoff sram-views clean FORCE
+.PHONY: signoff-runs signoff-checks check-flow-gate
 .PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
@@ -131,6 +132,8 @@ check-floorplan: $(BUILD)/placed.odb
 # checks of the routed design
 LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+check-flow-gate: flow-gate
+
 flow-gate: $(BUILD)/final.odb
 	python3 checks/flow_gate.py --build $(BUILD) --lef $(LEFS)
 
@@ -194,17 +197,28 @@ ci: sram-views
 	for check in $(subst _,-,$(CI_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
 	checks/step.sh --tally $(BUILD)/ci/steps
 
-# a clean build to GDS, the whole sign-off run and every own check
+# a clean build of the base and of each revision to GDS, sign-off of all three and every own check on each,
+# in one tally. Sign-off runs one design at a time, and the own checks run beside it.
+SIGNOFF_STEP = checks/step.sh $(BUILD)/signoff/steps
+DESIGNS = $(TOP) $(addprefix $(TOP)-,$(REVISIONS))
+CHECKS = flow-gate floorplan clock-insertion slvt-share $(subst _,-,$(OWN_CHECKS))
+
 signoff: sram-views
-	rm -rf $(BUILD)
-	$(STEP) gds $(MAKE) gds
-	$(STEP) signoff signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
-	$(STEP) flow-gate $(MAKE) flow-gate
-	$(STEP) floorplan $(MAKE) check-floorplan
-	$(STEP) clock-insertion $(MAKE) check-clock-insertion
-	$(STEP) slvt-share $(MAKE) check-slvt-share
-	for check in $(subst _,-,$(OWN_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
+	rm -rf $(BUILD) $(addprefix $(BUILD)-,$(REVISIONS)) build/signoff
+	$(SIGNOFF_STEP) gds $(MAKE) gds
+	for revision in $(REVISIONS); do $(SIGNOFF_STEP) gds-$$revision $(MAKE) $$revision; done
+	$(MAKE) -j 2 signoff-runs signoff-checks
 	checks/step.sh --tally $(BUILD)/signoff/steps
+
+signoff-runs:
+	for design in $(DESIGNS); do \
+		$(SIGNOFF_STEP) signoff-$$design signoff run signoff/$$design.toml -j $(THREADS) --out build/signoff/$$design; \
+	done
+
+signoff-checks:
+	for revision in "" $(REVISIONS); do for check in $(CHECKS); do \
+		$(SIGNOFF_STEP) $$check$${revision:+-$$revision} $(MAKE) REV=$$revision check-$$check; \
+	done; done
 
 clean:
 	rm -rf $(BUILD)
