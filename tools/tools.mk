@@ -38,3 +38,18 @@ $(BUILD)/equiv_final/pass: $(BUILD)/final.odb $(SYNTH_NETLIST) $(call stamps,too
 	{ cat tools/equiv_final.yaml; echo "liberty_files: [$$(cd $(EQUIV_DIR)_final && ls lib/* | paste -sd, -)]"; } > $(EQUIV_DIR)_final/job.yaml
 	cd $(EQUIV_DIR)_final && eqcheck --config job.yaml 2>&1 | tee equiv.log
 	mkdir -p $(@D) && touch $@
+
+# equivalence of a late change's patched routed netlist with the revision's RTL, in functional mode as above.
+# Both synthesis hint folders are given, since the patched netlist is the base's with the revision's logic in it.
+ECO_BASE ?= build/dingle_ed
+$(BUILD)/equiv_patched/pass: $(BUILD)/patched.v $(SYNTH_NETLIST) $(call stamps,tools/eco_equiv.yaml tools/strip_ports.py)
+	rm -rf $(EQUIV_DIR)_patched && mkdir -p $(EQUIV_DIR)_patched/ref $(EQUIV_DIR)_patched/net $(EQUIV_DIR)_patched/lib
+	for library in $(SLOW_LIBS); do zcat -f $$library > $(EQUIV_DIR)_patched/lib/$$(basename $$library .gz); done
+	gatesyn ref --top $(TOP) $(foreach library,$(SLOW_LIBS),--lib $(library)) -o $(EQUIV_DIR)_patched/ref/ref.v \
+		--remove-port scan_out --findings $(EQUIV_DIR)_patched/ref/findings.txt $(RTL_FILES)
+	python3 tools/strip_ports.py $(BUILD)/patched.v $(EQUIV_DIR)_patched/net/patched.v scan_out
+	cp -r $(dir $(SYNTH_NETLIST))hints $(EQUIV_DIR)_patched/net/hints
+	cp -r $(ECO_BASE)/synth/hints $(EQUIV_DIR)_patched/net/hints_base
+	{ cat tools/eco_equiv.yaml; echo "liberty_files: [$$(cd $(EQUIV_DIR)_patched && ls lib/* | paste -sd, -)]"; } > $(EQUIV_DIR)_patched/job.yaml
+	cd $(EQUIV_DIR)_patched && eqcheck --config job.yaml 2>&1 | tee equiv.log
+	mkdir -p $(@D) && touch $@
