@@ -36,7 +36,8 @@ copies differ from the kit's files only in the removed power groups.
 Sign-off feeds each rail at its bumps. The bumps of each rail are 50 um apart, the rails are 25 um apart in x
 and y, and the field is centred on the die, which gives 20 bumps per rail (5 columns by 4 rows) on this die.
 ``scripts/feed_points.py`` reads the die and the M9 straps from the routed DEF and writes one point per bump on
-the M9 strap of its rail under it into ``[power]`` of ``signoff/dingle_ed.toml``.
+the M9 strap of its rail under it into ``[power]`` of ``signoff/dingle_ed.common.toml``, which the base and
+both late-change revisions include.
 
 The grid puts its M8 and M9 straps through the bump lattice, at a seventh of the bump pitch per rail, and
 joins M8 to every M5 strap it crosses by a stacked via of four cuts. M7 holds only the pads of those stacks.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Rewrites the feed points of sign-off's [power] table from a routed DEF.
 
-    python3 scripts/feed_points.py build/dingle_ed/final.def --toml signoff/dingle_ed.toml
+    python3 scripts/feed_points.py build/dingle_ed/final.def --toml signoff/dingle_ed.common.toml
 """
 
 import argparse
