@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import glob
 import os
 import re
@@ -270,20 +271,78 @@ def check_layers(design, settings):
             fail("%s routes signals up to M%s, not M%d" % (settings, match.group(1), TOP_SIGNAL_LAYER))
 
 
+# the frozen part of a revision's layout: macro places and the power grid below the supply-only M8 and M9
+def read_frozen(path, blocks):
+    macros = {}
+    grid = collections.Counter()
+    section = None
+    net = None
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith("COMPONENTS "):
+                    section = "components"
+                elif line.startswith("SPECIALNETS "):
+                    section = "specialnets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            statement += line
+            if ";" not in line:
+                continue
+            words = statement.split()
+            if section == "components" and len(words) > 2 and words[2] in blocks:
+                place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+                macros[words[1]] = (words[2],) + (place.groups() if place else ())
+            elif section == "specialnets" and words and words[0] == "-":
+                net = words[1]
+                for segment in re.split(r"\+\s+ROUTED|\bNEW\b", statement)[1:]:
+                    tokens = segment.split("+ USE")[0].replace(";", " ").split()
+                    if tokens and re.fullmatch(r"M[1-7]", tokens[0]):
+                        grid[(net, " ".join(tokens))] += 1
+            statement = ""
+    return macros, grid
+
+
+def check_against_base(base, revision, lef):
+    blocks = {name for name, master in lef.items() if master["class"].startswith("BLOCK")}
+    base_macros, base_grid = read_frozen(base, blocks)
+    macros, grid = read_frozen(revision, blocks)
+    note("base: %d macros, %d grid shapes on M1 to M7" % (len(base_macros), sum(base_grid.values())))
+    if not base_macros or not base_grid:
+        fail("%s holds no macros or no grid to compare with" % base)
+        return
+    for name in sorted(base_macros.keys() | macros.keys()):
+        if base_macros.get(name) != macros.get(name):
+            fail("macro %s was %s, is %s" % (name, base_macros.get(name), macros.get(name)))
+    missing = base_grid - grid
+    extra = grid - base_grid
+    for (net, shape), count in list(missing.items())[:5]:
+        fail("grid shape of %s gone: %s" % (net, shape))
+    for (net, shape), count in list(extra.items())[:5]:
+        fail("grid shape of %s added: %s" % (net, shape))
+    if missing or extra:
+        fail("the grid below M8 differs from the base: %d shapes gone, %d added"
+             % (sum(missing.values()), sum(extra.values())))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan and scan swap")
     parser.add_argument("--placed", required=True, help="DEF after scan stitch and detailed placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", help="flow settings that name the routing layers")
+    parser.add_argument("--base", help="final DEF of the base, whose macros and grid a revision must keep")
     args = parser.parse_args()
     lef_files = []
     for pattern in args.lef:
         lef_files.extend(glob.glob(pattern))
     lef = read_lef_macros(lef_files)
 
-    for path in (args.floorplan, args.placed):
-        if not os.path.exists(path):
+    for path in (args.floorplan, args.placed, args.base):
+        if path and not os.path.exists(path):
             fail("missing %s" % path)
     if failures:
         print("FLOORPLAN CHECK FAIL")
@@ -296,6 +355,8 @@ def main():
     check_keepouts(placed, lef, boxes)
     check_chains(placed, lef)
     check_layers(placed, args.settings)
+    if args.base:
+        check_against_base(args.base, args.placed, lef)
 
     if failures:
         print("FLOORPLAN CHECK FAIL (%d)" % len(failures))

@@ -55,7 +55,7 @@ def read_text(path):
         return handle.read()
 
 
-def check_constraints(gate, build):
+def check_constraints(gate, build, stages):
     report = read_text(os.path.join(build, "reports", "final_check_setup.txt"))
     if report is None:
         gate.missing("flow-constrained", "reports/final_check_setup.txt")
@@ -70,7 +70,7 @@ def check_constraints(gate, build):
         gate.item("flow-constrained", len(faults), "; ".join(faults) or "check_setup clean", faults)
 
     faults = []
-    for stage in STAGES:
+    for stage in stages:
         log = read_text(os.path.join(build, "logs", stage + ".log"))
         if log is None:
             gate.missing("flow-sdc", "logs/%s.log" % stage)
@@ -295,10 +295,11 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stages", nargs="+", default=STAGES, help="stages whose logs are read")
     arguments = parser.parse_args()
 
     gate = Gate(read_pending(arguments.pending))
-    check_constraints(gate, arguments.build)
+    check_constraints(gate, arguments.build, arguments.stages)
     definition = os.path.join(arguments.build, "final.def")
     if os.path.exists(definition):
         check_macros(gate, definition, arguments.lef)

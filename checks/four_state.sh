@@ -1,16 +1,16 @@
 #!/bin/bash
-# RTL_DIR points the check at another copy of the RTL
+# RTL_DIR points the check at another copy of the RTL, and DESIGN_JSON at another file list
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir=${RTL_DIR:-rtl}
 mapfile -t sources < <(python3 -c '
 import json, os, sys
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open(sys.argv[2]))["files"]:
     if name.startswith("rtl/"):
         name = os.path.join(sys.argv[1], name[4:])
     print(name)
-' "$rtl_dir")
+' "$rtl_dir" "${DESIGN_JSON:-design.json}")
 
 log=${LOG:-build/four_state.log}
 mkdir -p "$(dirname "$log")"

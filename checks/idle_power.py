@@ -126,11 +126,18 @@ def main():
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     subprocess.run([sys.executable, "checks/cell_models.py", "--netlist", args.netlist, "--kit", kit,
                     "--macros", "macros", "--out", models], check=True)
-    with open("design.json") as design:
-        bench = json.load(design)["bench"]["files"]
+    with open(os.environ.get("DESIGN_JSON", "design.json")) as design:
+        bench = json.load(design)["bench"]
     sources = [models] + sorted(f"macros/{name}" for name in os.listdir("macros") if name.endswith(".v"))
-    sources += [args.netlist, *bench, "checks/power_harness.sv"]
-    runs = {"idle": ["+test=idle", "+case=short"], "workload": ["+test=workload", "+case=workload"]}
+    sources += [args.netlist, *bench["files"], "checks/power_harness.sv"]
+
+    # both runs as the bench's run list gives them, with the cases of a revision where it names one
+    runs = {}
+    for run in ("idle", "workload"):
+        found = [line.split() for line in bench["plusargs"] if f"+test={run}" in line.split()]
+        if not found:
+            fail(f"the bench has no +test={run} run")
+        runs[run] = [word for word in found[0] if not word.startswith("+next=")]
 
     # windows from whole runs
     windows = {}

@@ -84,5 +84,19 @@ cp "$build/final.odb" "$build/final.spef" "$scratch/clock/"
 BUILD=$scratch/clock $LAYOUT checks/faults/clock.tcl > "$scratch/clock/plant.log" 2>&1
 expect_failure clock-insertion env BUILD="$scratch/clock" $LAYOUT checks/clock_insertion.tcl
 
+# late-change revision: a macro moved by one M4 pitch and one grid via gone, against the base it came from
+python3 - "$build/final.def" "$scratch/revision.def" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+macro = re.search(r"(- \S+ fakeram\S+ \+ FIXED \( )(-?\d+)", text)
+text = text[:macro.start(2)] + str(int(macro.group(2)) + 48) + text[macro.end(2):]
+via = re.search(r"\n\s+NEW M5 \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) [A-Za-z]\S+", text[text.index("SPECIALNETS"):])
+start = text.index("SPECIALNETS") + via.start()
+open(sys.argv[2], "w").write(text[:start] + text[start + len(via.group(0)):])
+PY
+expect_failure floorplan-revision python3 checks/check_floorplan.py --floorplan "$build/scan.def" \
+    --placed "$scratch/revision.def" --base "$build/final.def" --lef $LEFS --settings flow/config.mk
+
 echo "$caught bad inputs caught, $missed missed"
 [ "$missed" -eq 0 ]
