@@ -3,6 +3,11 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# REV names a late-change revision, which is built and checked in a folder of its own from patched sources
+ifdef REV
+BUILD = build/dingle_ed-$(REV)
+DESIGN_JSON = $(BUILD)/src/design.json
+endif
 BUILD ?= build/dingle_ed
 DESIGN_JSON ?= design.json
 FLOW_HOME ?= /opt/orfs/flow
@@ -124,20 +129,25 @@ model:
 readme-picture: $(BUILD)/placed.png
 	mkdir -p doc/images && convert $< -resize 600x doc/images/layout.png
 
-check-floorplan: $(BUILD)/placed.odb
-	python3 checks/check_floorplan.py --floorplan $(BUILD)/scan.def --placed $(BUILD)/placed.def \
+# checks of a revision run on what its build left and never start the base stages in its folder
+PLACED = $(if $(REV),,$(BUILD)/placed.odb)
+FINAL = $(if $(REV),,$(BUILD)/final.odb)
+FLOORPLAN_INPUTS = --floorplan $(BUILD)/scan.def --placed $(BUILD)/placed.def
+
+check-floorplan: $(PLACED)
+	python3 checks/check_floorplan.py $(FLOORPLAN_INPUTS) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --settings flow/config.mk
 
 # checks of the routed design
 LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-flow-gate: $(BUILD)/final.odb
-	python3 checks/flow_gate.py --build $(BUILD) --lef $(LEFS)
+flow-gate: $(FINAL)
+	python3 checks/flow_gate.py --build $(BUILD) --lef $(LEFS) $(FLOW_GATE_ARGS)
 
-check-clock-insertion: $(BUILD)/final.odb
+check-clock-insertion: $(FINAL)
 	$(LAYOUT) checks/clock_insertion.tcl 2>&1 | tee $(BUILD)/logs/clock_insertion.log
 
-check-slvt-share: $(BUILD)/final.odb
+check-slvt-share: $(FINAL)
 	python3 checks/slvt_share.py --def $(BUILD)/final.def --lef $(LEFS) --slvt '$(SLVT_CELLS)'
 
 # simulations and power
@@ -147,14 +157,14 @@ OWN_CHECKS = four_state scan_shift idle_power
 CI_CHECKS = four_state scan_shift
 
 check-four-state:
-	LOG=$(BUILD)/logs/four_state.log BUILD=$(BUILD) bash checks/four_state.sh
+	LOG=$(BUILD)/logs/four_state.log BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) bash checks/four_state.sh
 
 # both simulate the routed netlist
-check-scan-shift: $(BUILD)/final.odb
+check-scan-shift: $(FINAL)
 	LOG=$(BUILD)/logs/scan_shift.log BUILD=$(BUILD) python3 checks/scan_shift.py
 
-check-idle-power: $(BUILD)/final.odb
-	LOG=$(BUILD)/logs/idle_power.log BUILD=$(BUILD) python3 checks/idle_power.py
+check-idle-power: $(FINAL)
+	LOG=$(BUILD)/logs/idle_power.log BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) python3 checks/idle_power.py
 
 # bad inputs planted in copies under $(BUILD)/faults, each of which the named check must fail
 faults: $(BUILD)/final.odb
@@ -208,3 +218,5 @@ signoff: sram-views
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/eco.mk

@@ -1,0 +1,516 @@
+source flow/common.tcl
+read_kit {slow fast}
+read_db $::env(BASE_BUILD)/final.odb
+read_constraints 1
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set revision [dict get $patch revision]
+
+proc physical {instance} {
+    return [regexp {^(FILLER|DECAP|TAPCELL)} [[$instance getMaster] getName]]
+}
+
+proc repeater {instance} {
+    return [regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]
+}
+
+proc center {instance} {
+    set box [$instance getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name is neither in the base nor among the patch's nets"
+    }
+    return $net
+}
+
+proc find_instance {name} {
+    set instance [$::block findInst $name]
+    if {$instance eq "NULL"} {
+        error "eco: instance $name is not in the base"
+    }
+    return $instance
+}
+
+# base cells before the change
+set before [dict create]
+foreach instance [$block getInsts] {
+    if {![physical $instance]} {
+        dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+    }
+}
+
+# the router follows every edit from here on
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+set touched [dict create]
+
+# new nets
+foreach name [dict get $patch nets] {
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: new net $name exists in the base"
+    }
+    odb::dbNet_create $block $name
+}
+
+# new cells
+# plain flops come in as their scan twins, as the scan swap stage made every base flop
+set added {}
+set flops {}
+foreach cell [dict get $patch cells] {
+    set master_name [dict get $cell master]
+    set flop [dict exists $cell clock]
+    foreach pair $::env(SCAN_TWINS) {
+        lassign [split $pair :] plain scan
+        if {[string match ${plain}_* $master_name] && $flop} {
+            set master_name $scan[string range $master_name [string length $plain] end]
+        }
+    }
+    if {$flop != [string match SDF* $master_name] || [string match DFF* $master_name]} {
+        error "eco: [dict get $cell name] ($master_name) is a flop without a scan twin or clock, or a clock on a gate"
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name for [dict get $cell name]"
+    }
+    if {[string match ICG* $master_name]} {
+        error "eco: [dict get $cell name] would be a new clock gate"
+    }
+    set instance [odb::dbInst_create $block $master [dict get $cell name]]
+    if {$instance eq "NULL"} {
+        error "eco: instance [dict get $cell name] exists in the base"
+    }
+    dict for {pin name} [dict get $cell pins] {
+        set iterm [$instance findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: $master_name has no pin $pin"
+        }
+        set net [find_net $name]
+        $iterm connect $net
+        dict set touched $name $net
+    }
+    lappend added $instance
+    if {$flop} {
+        lappend flops [list $instance [dict get $cell clock]]
+    }
+}
+
+# reconnections
+foreach change [dict get $patch reconnect] {
+    set iterm [[find_instance [dict get $change instance]] findITerm [dict get $change pin]]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        $iterm disconnect
+    }
+    set net [find_net [dict get $change net]]
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+
+# base chains in shift order
+set chains [dict create]
+set chain_of [dict create]
+set listing [open $::env(BASE_BUILD)/reports/scan_chains.txt]
+while {[gets $listing line] >= 0} {
+    if {[regexp {^(\d+) (\S+)$} $line whole chain name]} {
+        dict lappend chains $chain $name
+        dict set chain_of $name $chain
+    }
+}
+close $listing
+
+# swept cells
+# a swept scan flop leaves its chain, which closes over the gap
+foreach name [dict get $patch remove] {
+    set instance [find_instance $name]
+    if {[dict exists $chain_of $name]} {
+        set chain [dict get $chain_of $name]
+        set order [dict get $chains $chain]
+        set index [lsearch -exact $order $name]
+        set scan_in [[$instance findITerm SI] getNet]
+        set next [lindex $order [expr {$index + 1}]]
+        if {$next eq ""} {
+            error "eco: $name ends chain $chain and cannot be swept"
+        }
+        set next_in [[find_instance $next] findITerm SI]
+        dict set touched [[$next_in getNet] getName] [$next_in getNet]
+        $next_in disconnect
+        $next_in connect $scan_in
+        dict set chains $chain [lreplace $order $index $index]
+        dict unset chain_of $name
+    }
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+    odb::dbInst_destroy $instance
+}
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+puts "eco $revision: [llength $added] cells added ([llength $flops] flops), [llength [dict get $patch reconnect]] pins reconnected, [llength [dict get $patch remove]] cells swept"
+
+# placement targets
+# each new cell goes to the mean place of the base pins on its nets, and cells that only meet new cells follow
+# them. Nets of more than 32 pins (resets, enables) would pull everything to the middle and are left out.
+set anchors [dict create]
+set partners [dict create]
+foreach instance $added {
+    set sums {0 0 0}
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins [concat [$net getITerms] [$net getBTerms]]
+        if {[llength $pins] > 32} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbor [$other getInst]
+            if {$neighbor eq $instance} {
+                continue
+            }
+            if {[lsearch -exact $added $neighbor] >= 0} {
+                dict lappend partners $instance $neighbor
+                continue
+            }
+            lassign [center $neighbor] x y
+            set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}] [expr {[lindex $sums 2] + 1}]]
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}] [expr {[lindex $sums 2] + 1}]]
+            }
+        }
+    }
+    dict set anchors $instance $sums
+}
+set core [$block getCoreArea]
+set places [dict create]
+foreach instance $added {
+    dict set places $instance [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach instance $added {
+        lassign [dict get $anchors $instance] x y count
+        if {[dict exists $partners $instance]} {
+            foreach neighbor [dict get $partners $instance] {
+                lassign [dict get $places $neighbor] px py
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set places $instance [list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]]
+        }
+    }
+}
+foreach instance $added {
+    lassign [dict get $places $instance] x y
+    set x [expr {max([$core xMin], min([$core xMax] - [[$instance getMaster] getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$instance getMaster] getHeight], $y))}]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+}
+
+# clock leaves
+# a new flop joins the leaf net nearest to it among those below the clock gate (or port) of its model flop.
+# Leaves are nets that clock flops or SRAMs, and the search stops at buffers' inputs and at other gates.
+proc clock_source {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![repeater $driver]} {
+            return [list $net $driver]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $net ""]
+}
+
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[repeater $load]} {
+                lappend queue [[$load findITerm Y] getNet]
+            } elseif {![string match ICG* [[$load getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach entry $flops {
+    lassign $entry instance clock
+    set model [find_instance [dict get $clock like]]
+    lassign [clock_source [[$model findITerm [dict get $clock pin]] getNet]] root gate
+    lassign [center $instance] x y
+    set nearest ""
+    set best Inf
+    foreach leaf [leaf_nets $root] {
+        set sx 0
+        set sy 0
+        set sinks 0
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [center [$iterm getInst]] cx cy
+                set sx [expr {$sx + $cx}]
+                set sy [expr {$sy + $cy}]
+                incr sinks
+            }
+        }
+        set distance [expr {abs(double($sx) / $sinks - $x) + abs(double($sy) / $sinks - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    [$instance findITerm [dict get $clock pin]] connect $nearest
+    dict set touched [$nearest getName] $nearest
+    puts [format "eco $revision: %s on leaf %s, %.1f um from its sinks" [$instance getName] [$nearest getName] [expr {$best / $dbu}]]
+}
+
+# scan
+# a new flop goes into the chain of the nearest base flop of its clock domain, just ahead of that flop, and
+# takes that flop's scan enable net, which is a leaf of the scan enable buffer tree.
+foreach entry $flops {
+    lassign $entry instance clock
+    set domain [expr {[dict get $chain_of [dict get $clock like]] == 0}]
+    lassign [center $instance] x y
+    set nearest ""
+    set best Inf
+    dict for {name chain} $chain_of {
+        if {($chain == 0) != $domain} {
+            continue
+        }
+        lassign [center [$block findInst $name]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $name
+        }
+    }
+    set follower [find_instance $nearest]
+    set scan_in [[$follower findITerm SI] getNet]
+    [$instance findITerm SI] connect $scan_in
+    [$instance findITerm SE] connect [[$follower findITerm SE] getNet]
+    set output [[$instance findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "[$instance getName]_scan"]
+        [$instance findITerm QN] connect $output
+    }
+    [$follower findITerm SI] disconnect
+    [$follower findITerm SI] connect $output
+    foreach net [list $scan_in $output [[$follower findITerm SE] getNet]] {
+        dict set touched [$net getName] $net
+    }
+    set chain [dict get $chain_of $nearest]
+    set order [dict get $chains $chain]
+    dict set chains $chain [linsert $order [lsearch -exact $order $nearest] [$instance getName]]
+    dict set chain_of [$instance getName] $chain
+    puts "eco $revision: [$instance getName] in chain $chain ahead of $nearest"
+}
+file mkdir $::env(BUILD)/reports
+set listing [open [report_file scan_chains.txt] w]
+foreach chain [lsort -integer [dict keys $chains]] {
+    foreach name [dict get $chains $chain] {
+        puts $listing "$chain $name"
+    }
+}
+close $listing
+
+# room for the new cells
+# fill is taken out of a box of three rows around each new cell, twice its width on each side, and the box
+# widens until it has freed four times that width
+set bucket [expr {5 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill [dict create]
+foreach instance [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$instance getMaster] getName]]} {
+        lassign [$instance getLocation] x y
+        dict lappend fill [expr {$x / $bucket}],[expr {$y / $bucket}] $instance
+    }
+}
+set removed 0
+foreach instance $added {
+    lassign [center $instance] x y
+    set width [[$instance getMaster] getWidth]
+    set reach [expr {max($dbu / 2, $width)}]
+    set freed 0
+    while {$freed < 4 * $width} {
+        set reach [expr {$reach * 2}]
+        set box [list [expr {$x - $reach}] [expr {$y - 3 * $row_height / 2}] [expr {$x + $reach}] [expr {$y + 3 * $row_height / 2}]]
+        for {set column [expr {[lindex $box 0] / $bucket - 1}]} {$column <= [lindex $box 2] / $bucket} {incr column} {
+            for {set row [expr {[lindex $box 1] / $bucket - 1}]} {$row <= [lindex $box 3] / $bucket} {incr row} {
+                if {![dict exists $fill $column,$row]} {
+                    continue
+                }
+                set kept {}
+                foreach filler [dict get $fill $column,$row] {
+                    set cell [$filler getBBox]
+                    if {[$cell xMax] > [lindex $box 0] && [$cell xMin] < [lindex $box 2]
+                        && [$cell yMax] > [lindex $box 1] && [$cell yMin] < [lindex $box 3]} {
+                        incr freed [[$filler getMaster] getWidth]
+                        odb::dbInst_destroy $filler
+                        incr removed
+                    } else {
+                        lappend kept $filler
+                    }
+                }
+                dict set fill $column,$row $kept
+            }
+        }
+    }
+}
+puts "eco $revision: $removed fill cells removed"
+
+# legal places for the new cells alone
+set locked {}
+foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $added $instance] < 0} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+detailed_placement
+foreach instance $locked {
+    $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# new wires
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco $revision: [dict size $touched] nets to route"
+global_route -end_incremental
+
+proc route {} {
+    detailed_route -output_drc [report_file eco_route_drc.rpt] \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+# the router can stop on a pin without access next to the change, on a net that the change did not touch.
+# The wires of every net at the new cells' neighbors then go too, and the route runs once more.
+if {[catch route message]} {
+    puts "eco $revision: detailed route stopped ($message), the nets beside the new cells are routed again"
+    set cells [dict create]
+    foreach other [$block getInsts] {
+        if {![physical $other]} {
+            lassign [$other getLocation] x y
+            dict lappend cells [expr {$x / $bucket}],[expr {$y / $bucket}] $other
+        }
+    }
+    set neighbors [dict create]
+    foreach instance $added {
+        lassign [$instance getLocation] x y
+        for {set column [expr {$x / $bucket - 1}]} {$column <= $x / $bucket + 1} {incr column} {
+            for {set row [expr {$y / $bucket - 1}]} {$row <= $y / $bucket + 1} {incr row} {
+                if {![dict exists $cells $column,$row]} {
+                    continue
+                }
+                foreach other [dict get $cells $column,$row] {
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                            dict set neighbors [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    global_route -start_incremental
+    foreach net [dict values $neighbors] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route
+}
+
+# timing on extracted wires, repaired only where the change broke it
+run_hook detail_route
+
+# rerouted long nets can break the antenna rule again, so the route is repeated while any is left
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    route
+}
+
+# what changed
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set listing [open [report_file eco_changes.txt] w]
+set after [dict create]
+foreach instance [$block getInsts] {
+    if {[physical $instance]} {
+        continue
+    }
+    set name [$instance getName]
+    dict set after $name 1
+    if {![dict exists $before $name]} {
+        dict incr counts added
+        puts $listing "added $name [[$instance getMaster] getName]"
+        continue
+    }
+    lassign [dict get $before $name] master place
+    if {$master ne [[$instance getMaster] getName]} {
+        dict incr counts resized
+        puts $listing "resized $name $master [[$instance getMaster] getName]"
+    }
+    if {$place ne [$instance getLocation]} {
+        dict incr counts moved
+        puts $listing "moved $name $place [$instance getLocation]"
+    }
+}
+foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+        dict incr counts removed
+        puts $listing "removed $name"
+    }
+}
+close $listing
+set summary [open [report_file eco_summary.txt] w]
+dict for {kind count} $counts {
+    puts $summary "cells_$kind $count"
+}
+puts $summary "cells_added_and_resized [expr {[dict get $counts added] + [dict get $counts resized]}]"
+close $summary
+puts "eco $revision: $counts"
+
+save_stage routed
