@@ -63,6 +63,7 @@ foreach name [dict get $patch nets] {
 # new cells
 # plain flops come in as their scan twins, as the scan swap stage made every base flop
 set added {}
+set new [dict create]
 set flops {}
 foreach cell [dict get $patch cells] {
     set master_name [dict get $cell master]
@@ -97,6 +98,7 @@ foreach cell [dict get $patch cells] {
         dict set touched $name $net
     }
     lappend added $instance
+    dict set new $instance 1
     if {$flop} {
         lappend flops [list $instance [dict get $cell clock]]
     }
@@ -187,7 +189,7 @@ foreach instance $added {
             if {$neighbor eq $instance} {
                 continue
             }
-            if {[lsearch -exact $added $neighbor] >= 0} {
+            if {[dict exists $new $neighbor]} {
                 dict lappend partners $instance $neighbor
                 continue
             }
@@ -354,55 +356,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $listing
 
-# room for the new cells
-# fill is taken out of a box of three rows around each new cell, twice its width on each side, and the box
-# widens until it has freed four times that width
-set bucket [expr {5 * $dbu}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill [dict create]
-foreach instance [$block getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$instance getMaster] getName]]} {
-        lassign [$instance getLocation] x y
-        dict lappend fill [expr {$x / $bucket}],[expr {$y / $bucket}] $instance
-    }
-}
-set removed 0
-foreach instance $added {
-    lassign [center $instance] x y
-    set width [[$instance getMaster] getWidth]
-    set reach [expr {max($dbu / 2, $width)}]
-    set freed 0
-    while {$freed < 4 * $width} {
-        set reach [expr {$reach * 2}]
-        set box [list [expr {$x - $reach}] [expr {$y - 3 * $row_height / 2}] [expr {$x + $reach}] [expr {$y + 3 * $row_height / 2}]]
-        for {set column [expr {[lindex $box 0] / $bucket - 1}]} {$column <= [lindex $box 2] / $bucket} {incr column} {
-            for {set row [expr {[lindex $box 1] / $bucket - 1}]} {$row <= [lindex $box 3] / $bucket} {incr row} {
-                if {![dict exists $fill $column,$row]} {
-                    continue
-                }
-                set kept {}
-                foreach filler [dict get $fill $column,$row] {
-                    set cell [$filler getBBox]
-                    if {[$cell xMax] > [lindex $box 0] && [$cell xMin] < [lindex $box 2]
-                        && [$cell yMax] > [lindex $box 1] && [$cell yMin] < [lindex $box 3]} {
-                        incr freed [[$filler getMaster] getWidth]
-                        odb::dbInst_destroy $filler
-                        incr removed
-                    } else {
-                        lappend kept $filler
-                    }
-                }
-                dict set fill $column,$row $kept
-            }
-        }
-    }
-}
-puts "eco $revision: $removed fill cells removed"
+# fill goes before the new cells are placed, since the repair after routing may also place cells anywhere.
+# finish.tcl lays it again.
+remove_fillers
 
 # legal places for the new cells alone
 set locked {}
 foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $added $instance] < 0} {
+    if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $new $instance]} {
         $instance setPlacementStatus LOCKED
         lappend locked $instance
     }
@@ -431,6 +392,7 @@ proc route {} {
 # The wires of every net at the new cells' neighbors then go too, and the route runs once more.
 if {[catch route message]} {
     puts "eco $revision: detailed route stopped ($message), the nets beside the new cells are routed again"
+    set bucket [expr {5 * $dbu}]
     set cells [dict create]
     foreach other [$block getInsts] {
         if {![physical $other]} {
