@@ -1,4 +1,3 @@
-REVISIONS = eco1 eco2
 BASE_BUILD = build/$(TOP)
 ECO_SOURCES = design.json $(wildcard rtl/* macros/* tb/* model/*.py) $(shell find tests -type f)
 

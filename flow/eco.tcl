@@ -277,6 +277,7 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+set tree_of [dict create]
 foreach entry $flops {
     lassign $entry instance clock
     set model [find_instance [dict get $clock like]]
@@ -304,22 +305,38 @@ foreach entry $flops {
     }
     [$instance findITerm [dict get $clock pin]] connect $nearest
     dict set touched [$nearest getName] $nearest
+    dict set tree_of $instance $root
     puts [format "eco $revision: %s on leaf %s, %.1f um from its sinks" [$instance getName] [$nearest getName] [expr {$best / $dbu}]]
 }
 
 # scan
-# a new flop goes into the chain of the nearest base flop of its clock domain, just ahead of that flop, and
-# takes that flop's scan enable net, which is a leaf of the scan enable buffer tree.
+# a new flop goes into a chain just ahead of the nearest chained flop on its own leaf net, or else below its
+# own clock gate, so that the shift path between the two sees no skew between gated trees. It takes that
+# flop's scan enable net, which is a leaf of the scan enable buffer tree.
 foreach entry $flops {
     lassign $entry instance clock
-    set domain [expr {[dict get $chain_of [dict get $clock like]] == 0}]
+    set leaf [[$instance findITerm [dict get $clock pin]] getNet]
+    set candidates {}
+    foreach group [list [list $leaf] [leaf_nets [dict get $tree_of $instance]]] {
+        foreach net $group {
+            foreach iterm [$net getITerms] {
+                set name [[$iterm getInst] getName]
+                if {[$iterm isInputSignal] && [dict exists $chain_of $name]} {
+                    lappend candidates $name
+                }
+            }
+        }
+        if {[llength $candidates]} {
+            break
+        }
+    }
+    if {![llength $candidates]} {
+        error "eco: no chained flop shares a clock gate with [$instance getName]"
+    }
     lassign [center $instance] x y
     set nearest ""
     set best Inf
-    dict for {name chain} $chain_of {
-        if {($chain == 0) != $domain} {
-            continue
-        }
+    foreach name $candidates {
         lassign [center [$block findInst $name]] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best} {
@@ -428,7 +445,7 @@ if {[catch route message]} {
 }
 
 # timing on extracted wires, repaired only where the change broke it
-run_hook detail_route
+run_hook eco_repair
 
 # rerouted long nets can break the antenna rule again, so the route is repeated while any is left
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
