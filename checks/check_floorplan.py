@@ -196,7 +196,8 @@ def check_chains(design, lef):
         for instance, pin in entry["connections"]:
             if instance == "PIN":
                 port_net[pin] = net
-    # scan inputs behind the net, through any tree of buffers that repair put on a flop's output
+    # scan inputs behind the net, through any tree of buffers that repair put on a flop's output, and through
+    # the inverters that timing repair leaves between flops of a routed layout
     def scan_loads(net, end):
         found = []
         pending = [net]
@@ -207,7 +208,7 @@ def check_chains(design, lef):
             for load in loads.get(current, []):
                 if load[1] == "SI":
                     found.append(load)
-                elif design["components"][load[0]]["cell"].startswith(("BUF", "HB")):
+                elif design["components"][load[0]]["cell"].startswith(("BUF", "HB", "INV")):
                     if (load[0], "Y") in drivers:
                         pending.append(drivers[(load[0], "Y")])
         return found
