@@ -98,6 +98,15 @@ records hold the cause, the fix and the report lines.
      - 1 gcell edge over the adjusted capacity, with free tracks
      - 0
      - 25,193
+   * - :doc:`12_eco2`
+     - ``a1d4f88``
+     - late change on the routed base; sign-off of frozen, equiv, slack, electrical, goals and ir; own checks
+     - +86.0 (+26.9 flow)
+     - 0
+     - +7.9 (FF)
+     - incremental route of 316 nets
+     - 0
+     - 25,245
 
 ``signoff.csv`` holds the figures of the last run made with ``--record`` (run 07), against which the
 ``record`` check compares later runs.
