@@ -445,7 +445,27 @@ if {[catch route message]} {
 }
 
 # timing on extracted wires, repaired only where the change broke it
+# the repair sizes and moves cells, and its legalization shifted a clock buffer and a root gate by up to
+# 0.16 um in eco1. The buffers and gates that drive clock nets are held for it, since the tree is frozen.
+set tree {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$driver getPlacementStatus] eq "PLACED"} {
+            $driver setPlacementStatus LOCKED
+            $driver setDoNotTouch 1
+            lappend tree $driver
+        }
+    }
+}
 run_hook eco_repair
+foreach instance $tree {
+    $instance setDoNotTouch 0
+    $instance setPlacementStatus PLACED
+}
 
 # rerouted long nets can break the antenna rule again, so the route is repeated while any is left
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
