@@ -3,7 +3,9 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# REV names a late-change revision, which is built and checked in a folder of its own from patched sources
+# REV names a late-change revision, which is built and checked in a folder of its own from patched sources.
+# A BUILD of build/dingle_ed-REV names it too.
+REV := $(patsubst build/dingle_ed-%,%,$(filter build/dingle_ed-%,$(BUILD)))
 ifdef REV
 BUILD = build/dingle_ed-$(REV)
 DESIGN_JSON = $(BUILD)/src/design.json
