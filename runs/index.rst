@@ -98,6 +98,33 @@ records hold the cause, the fix and the report lines.
      - 1 gcell edge over the adjusted capacity, with free tracks
      - 0
      - 25,193
+   * - :doc:`08_placement_tiles` (four attempts)
+     - ``442639e``, attempt 4 at ``f59006a``
+     - placement; attempt 4 to detailed route
+     - -110.4 to -521.2 placed; attempt 4 -82.0 placed, +51.6 flow final
+     - -0.33 to -671.0 placed; attempt 4 -0.33
+     - +3.4 (flow, attempt 4)
+     - not recorded
+     - 0 (attempt 4)
+     - 25,238 (attempt 4)
+   * - :doc:`09_one_command_signoff`
+     - ``ad68d9b``
+     - make signoff, 9 of 9 steps passed, SIGNOFF PASS
+     - +118.9
+     - 0
+     - +8.9 (FF)
+     - not recorded
+     - 0
+     - 25,193
+   * - :doc:`10_placement_weights_signoff`
+     - ``f59006a``
+     - make signoff, 8 of 9 steps passed (record), then record renewed
+     - +84.7 (-82.0 placed)
+     - 0 (-0.33 placed)
+     - +7.9 (FF)
+     - not recorded
+     - 0
+     - 25,238
    * - :doc:`12_eco2`
      - ``a1d4f88``
      - late change on the routed base; sign-off of frozen, equiv, slack, electrical, goals and ir; own checks
@@ -108,5 +135,5 @@ records hold the cause, the fix and the report lines.
      - 0
      - 25,245
 
-``signoff.csv`` holds the figures of the last run made with ``--record`` (run 07), against which the
-``record`` check compares later runs.
+``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base), against
+which the ``record`` check compares later runs.
