@@ -75,7 +75,8 @@ global_route: $(BUILD)/groute.odb
 detail_route: $(BUILD)/routed.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib $(BUILD)/views/$(TOP).gds
+views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib $(BUILD)/views/$(TOP).gds \
+	$(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
 picture: $(BUILD)/placed.png
 
 $(BUILD)/floorplan.odb: $(call stamps,flow/floorplan.tcl $(common) $(SYNTH_NETLIST)) $(H)/vars/floorplan
@@ -113,6 +114,9 @@ $(BUILD)/final.gds: $(call stamps,scripts/gds_merge.py $(BUILD)/final.odb)
 
 $(BUILD)/views/$(TOP)_%.lib: $(call stamps,flow/views.tcl $(common) $(BUILD)/final.odb)
 	mkdir -p $(@D) && VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+$(BUILD)/views/$(TOP)_%.sdc: $(call stamps,flow/views_sdc.tcl $(common) $(BUILD)/final.odb)
+	mkdir -p $(@D) && VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
 $(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
 	mkdir -p $(@D) && cp $< $@

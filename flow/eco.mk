@@ -48,11 +48,15 @@ $(2)/final.gds: $(addprefix $(2)/hash/,scripts/gds_merge.py $(2)/final.odb)
 $(2)/views/$$(TOP)_%.lib: $(addprefix $(2)/hash/,flow/views.tcl $(common) $(2)/final.odb)
 	mkdir -p $$(@D) && BUILD=$(2) VIEW_CORNER=$$* $$(LAYOUT) flow/views.tcl 2>&1 | tee $(2)/logs/views_$$*.log
 
+$(2)/views/$$(TOP)_%.sdc: $(addprefix $(2)/hash/,flow/views_sdc.tcl $(common) $(2)/final.odb)
+	mkdir -p $$(@D) && BUILD=$(2) VIEW_MODE=$$* $$(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(2)/logs/views_$$*.log
+
 $(2)/views/$$(TOP).gds: $(2)/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
 
 $(1): $(2)/final.gds
-views-$(1): $(2)/views/$$(TOP)_slow.lib $(2)/views/$$(TOP)_fast.lib $(2)/views/$$(TOP).gds
+views-$(1): $(2)/views/$$(TOP)_slow.lib $(2)/views/$$(TOP)_fast.lib $(2)/views/$$(TOP).gds \
+	$(2)/views/$$(TOP)_func.sdc $(2)/views/$$(TOP)_shift.sdc
 endef
 
 ECO_VARS = SCAN_TWINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS

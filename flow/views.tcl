@@ -25,5 +25,4 @@ write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.
 if {$corner eq "slow"} {
     write_abstract_lef $views/$::env(TOP).lef
     write_verilog $views/$::env(TOP).v
-    write_sdc $views/$::env(TOP).sdc
 }
