@@ -4,8 +4,8 @@ Integration
 Dingle-ED is delivered as a hard block, ``dingle_ed``, placed between the memory fabric on its west side and
 the reconstruction pipes on its east side. It takes slices on a 64-bit AXI4-Stream at 800 MHz, returns credits
 to the sender on the same clock, and delivers decoded syntax entries on two 128-bit valid/ready queues at
-1.11 GHz. Its outline follows from the first synthesis as :doc:`plan` derives it (a core of 240 x 192 um in
-the first estimate).
+1.11 GHz. Its outline is frozen at a die of 234.630 x 188.730 um around a core of 230.526 x 184.410 um, the
+same for every revision.
 
 Ports and clocks
 ----------------
@@ -61,6 +61,11 @@ overflows.
 Slices cut by either reset must be sent again. After a fabric reset their end entries carry the aborted bit,
 and after a core reset they leave no end entry at all.
 
+In the base revision and in eco1, a fabric reset whose abort reaches an engine in the cycle that the engine
+pushes a slice's end entry makes the engine push a second, aborted end entry for that slice. A consumer that
+keeps the framing across a fabric reset must drop an end entry that follows an end entry of the same engine
+and channel. eco2 does not have this fault.
+
 Placement in the SoC
 --------------------
 
@@ -92,12 +97,18 @@ and M9 mesh, the straps on M5 and M6, and the followpin rails on M1 and M2.
 The block is held to a static IR drop of 2% of the supply on each rail, measured from one feed point per bump
 on the M9 strap under it. The drop of the package and bumps adds to this, so the SoC budgets its own share
 apart from the block's. The SRAM powers in the block's reports are assumed values (1.5 mW per SRAM and 3 mW
-per 256x128 bank), and every figure that depends on the SRAMs' typical-only views is an estimate.
+per 256x128 bank), and every figure that depends on the SRAMs' typical-only views is an estimate. These are
+the timing of every path into or out of an SRAM (held with a 10% derate), the block's power and the IR drop.
+The IR figures assume the bump field centred on the die, with the 20 bumps of each rail of the frozen
+outline. A field that falls otherwise moves the feed points and must be checked again with the SoC's
+bump map.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from a clean checkout.
+The Makefile builds these views for each revision from a clean checkout, with ``make views`` for the base and
+``make views-eco1`` and ``make views-eco2`` for the revisions, in ``build/dingle_ed/views`` and
+``build/dingle_ed-REV/views``.
 
 .. list-table::
    :header-rows: 1
@@ -111,13 +122,16 @@ The Makefile builds these views for each revision from a clean checkout.
      - The abstract with the outline, the signal pins and their layers, the supply pins on M9, and
        obstructions over the block.
    * - Liberty
-     - Timing views at SS and FF, each written from the routed database.
+     - Timing views at SS (0.63 V, 100 C) and FF, each written from the routed database in a session that
+       loads only its own corner, so that the fast view carries the fast clock-to-output. The views carry no
+       input driver, because the SoC times the block with its own.
    * - Netlist
      - The routed Verilog netlist with its scan chains, the SRAMs as instances of the kit macros.
    * - SPEF
-     - Parasitics extracted from the routed layout.
+     - Parasitics extracted from the routed layout, one file for each of the two corners.
    * - SDC
-     - The constraints of the ``func`` and ``shift`` modes.
+     - The constraints of the ``func`` and ``shift`` modes, one file for each, written from the routed
+       database with the propagated clock tree.
 
 With them come each revision's routed database, the scripts of the late changes with their equivalence
 proofs, and the timing, idle-power and IR reports.
@@ -144,3 +158,18 @@ replace another without a change to the SoC floorplan. Their netlists, Liberty v
      - When the offset reaches the range, the engine abandons the slice, and its end entries on both queues
        carry the aborted bit and the error bit (tag bit 117).
      - once the reconstruction team approves the error tag
+
+Each revision was built from the routed base by its script and signed off with the base's limits. The
+figures and the state of each are in the README and in ``runs/``. eco1 exceeds the limit of 300 changed
+cells, because its change reaches the context select that feeds the arithmetic decoder in the same cycle.
+
+What was not checked
+--------------------
+
+- DRC ran on the windows that the sign-off command draws, 92 of the die's 456, and markers of the 15 rules
+  that stock ASAP7 blocks also break were counted but not judged. The router's own check covered the die.
+- LVS traced the GDS's metal and vias to the cells' pins, because ASAP7 has no LVS deck, and no device was
+  extracted. The SRAMs were checked as their LEF pins only.
+- The SRAMs' internals, their power and their timing at SS and FF, for which the kit has no views.
+- Gate-level simulation ran without cell delays, so glitch power is not in the power figures.
+- The block was not timed inside the SoC, with the SoC's clock tree or package.
