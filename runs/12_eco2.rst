@@ -7,7 +7,8 @@ with ``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch``, synthesized it with th
 patch file against the base's ``final.def``, ran ``flow/eco.tcl`` and ``flow/finish.tcl`` on the base's
 ``final.odb`` and merged the GDS. ``make views-eco2`` wrote the views. Sign-off ran as ``signoff run
 signoff/dingle_ed-eco2.toml --only frozen,equiv,slack,electrical,goals -j 4`` and, on its own, ``--only
-ir``. The own checks ran with ``REV=eco2``.
+ir``. The own checks ran with ``REV=eco2``. A rebuild at ``640d77c``, which holds the clock tree during the
+repair, gave the same ``final.def`` and ``final.v`` to the byte.
 
 The change
 ----------

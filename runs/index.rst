@@ -125,6 +125,15 @@ records hold the cause, the fix and the report lines.
      - not recorded
      - 0
      - 25,238
+   * - :doc:`11_eco1` (patch over the limit)
+     - ``640d77c``
+     - late change on the routed base; sign-off of frozen, equiv, slack, electrical and goals; goals FAIL
+     - +85.5 (+28.6 flow)
+     - 0
+     - +6.1 (FF)
+     - incremental route of 8,396 nets
+     - 0
+     - 25,464
    * - :doc:`12_eco2`
      - ``a1d4f88``
      - late change on the routed base; sign-off of frozen, equiv, slack, electrical, goals and ir; own checks
