@@ -35,7 +35,7 @@ $(2)/patch.json: $(addprefix $(2)/hash/,scripts/eco_patch.py scripts/eco_netlist
 $(2)/patch.tcl: $(addprefix $(2)/hash/,scripts/json_to_tcl.py $(2)/patch.json)
 	python3 scripts/json_to_tcl.py $(2)/patch.json patch $$@
 
-$(2)/routed.odb: $(addprefix $(2)/hash/,flow/eco.tcl $(common) $(BASE_BUILD)/final.odb $(2)/patch.tcl) $(2)/hash/vars/eco
+$(2)/routed.odb: $(addprefix $(2)/hash/,flow/eco.tcl $(common) $(wildcard $(HOOKS)/eco_repair.tcl) $(BASE_BUILD)/final.odb $(2)/patch.tcl) $(2)/hash/vars/eco
 	mkdir -p $(2)/logs $(2)/reports
 	BUILD=$(2) BASE_BUILD=$(BASE_BUILD) ECO_PATCH=$(2)/patch.tcl $$(LAYOUT) flow/eco.tcl 2>&1 | tee $(2)/logs/eco.log
 

@@ -236,7 +236,7 @@ foreach instance $added {
 
 # clock leaves
 # a new flop joins the leaf net nearest to it among those below the clock gate (or port) of its model flop.
-# Leaves are nets that clock flops or SRAMs, and the search stops at buffers' inputs and at other gates.
+# Leaves are nets that clock flops or SRAMs. The search follows clock buffers and stops at other gates.
 proc clock_source {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -246,11 +246,11 @@ proc clock_source {net} {
             }
         }
         if {$driver eq "" || ![repeater $driver]} {
-            return [list $net $driver]
+            break
         }
         set net [[$driver findITerm A] getNet]
     }
-    return [list $net ""]
+    return $net
 }
 
 proc leaf_nets {root} {
@@ -281,7 +281,7 @@ set tree_of [dict create]
 foreach entry $flops {
     lassign $entry instance clock
     set model [find_instance [dict get $clock like]]
-    lassign [clock_source [[$model findITerm [dict get $clock pin]] getNet]] root gate
+    set root [clock_source [[$model findITerm [dict get $clock pin]] getNet]]
     lassign [center $instance] x y
     set nearest ""
     set best Inf
