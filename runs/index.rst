@@ -143,6 +143,15 @@ records hold the cause, the fix and the report lines.
      - incremental route of 316 nets
      - 0
      - 25,245
+   * - :doc:`14_eco2_signoff`
+     - ``1cd7cb0``
+     - eco2 from the run 10 base, SIGNOFF PASS, own checks 9 of 9
+     - +86.0
+     - 0
+     - +7.9 (FF)
+     - incremental route of 415 nets
+     - 0
+     - 25,245
 
-``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base), against
+``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base, run 14 for eco2), against
 which the ``record`` check compares later runs.
