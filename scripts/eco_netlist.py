@@ -318,7 +318,6 @@ def read_verilog_netlist(path, kit, top):
         return result
 
     def expression_at(start):
-        # returns the list of parts and the index after the expression
         index = start
         if tokens[index] == "{":
             parts = []
@@ -423,7 +422,7 @@ def read_verilog_netlist(path, kit, top):
 
 
 class Kit:
-    def __init__(self, lefs, libraries, extra=()):
+    def __init__(self, lefs, libraries):
         self.pins = read_lef_pins(lefs)
         self.pins["="] = {"class": "CORE", "pins": {"A": "INPUT", "Y": "OUTPUT"}}
         self.pins["'"] = {"class": "CORE", "pins": {"Y": "OUTPUT"}}
@@ -605,7 +604,7 @@ def simulate(netlist, kit, patterns, rename=None):
     stuck = [name for name, count in pending.items() if count > 0]
     if stuck:
         raise ValueError("combinational loop or undriven input through %d cells, such as %s" % (len(stuck), stuck[:5]))
-    return values, undriven, order
+    return values, order
 
 
 # verilog out
@@ -736,7 +735,6 @@ class Cone:
         return escaped
 
     def net(self, net):
-        # iterative walk to the sources, then the cells in order
         if net in self.names:
             return self.names[net]
         stack = [(net, False)]
@@ -836,7 +834,7 @@ def prove(pairs, folder, effort=100000):
     if not open_points:
         return {}
 
-    # each open point alone, with a counterexample when it fails
+    # open points one by one
     commands = []
     for index in open_points:
         example = os.path.join(folder, "example%d.txt" % index)

@@ -1,5 +1,4 @@
 import argparse
-import hashlib
 import json
 import os
 import sys
@@ -25,7 +24,7 @@ class View:
         self.kit = kit
         self.mask = patterns.mask
         self.functional = patterns.functional
-        self.values, self.undriven, self.order = simulate(netlist, kit, patterns, rename)
+        self.values, self.order = simulate(netlist, kit, patterns, rename)
         self.registers = {}
         self.boxes = {}
         for name, master in netlist.masters.items():
@@ -45,12 +44,11 @@ class View:
     def master(self, cell):
         return self.kit.library[self.netlist.masters[cell]]
 
-    def value(self, net, functional=True):
-        value = self.values.get(net, 0)
-        return value & self.functional if functional else value
+    def value(self, net):
+        return self.values.get(net, 0) & self.functional
 
     def clock(self, net):
-        # root port, inversion and enable of a clock net, through buffers, inverters and clock gates
+        # clock root, inversion and enable
         if net in self.traced:
             return self.traced[net]
         start = net
@@ -119,9 +117,8 @@ def clocks_alike(first, second, mask):
 
 
 class Rectifier:
-    # finds base pins whose driver can be replaced so that every comparison point behind them takes its new
-    # value. Each pin is tried at 0 and at 1 on every pattern, and where one of the two serves every point the
-    # required function is looked up among the nets of both designs.
+    # A group of base pins is tried at 0 and at 1 on every pattern. Where one of the two puts every point behind
+    # the pins right, the function the pins need is looked up among the nets of both designs.
     largest_cone = 4000
 
     def __init__(self, base, new, points, frozen, log):
@@ -137,18 +134,27 @@ class Rectifier:
         self.frozen = frozen
         self.log = log
         self.cones = {}
+        self.forced = {}
+        self.sources = set()
 
     def net_at(self, cell, pin):
         if cell == "":
             return self.netlist.port_nets.get(pin)
         return self.netlist.cells[cell].get(pin)
 
+    def value_at(self, cell, pin, local=None):
+        if (cell, pin) in self.forced:
+            return self.forced[(cell, pin)]
+        net = self.net_at(cell, pin)
+        if local and net in local:
+            return local[net]
+        return self.values.get(net, 0)
+
     def wrong(self):
-        return [point for point, target in self.targets.items()
-                if self.values.get(self.net_at(*point), 0) != target]
+        return [point for point, target in self.targets.items() if self.value_at(*point) != target]
 
     def cone(self, cell):
-        # logic cells behind the output of a cell, in order, and the pins where that logic ends
+        # fan-out logic and its end pins
         if cell in self.cones:
             return self.cones[cell]
         gates = {cell}
@@ -197,6 +203,8 @@ class Rectifier:
             for pin in master.inputs:
                 if (cell, pin) in forced_pins:
                     arguments.append(forced)
+                elif (cell, pin) in self.forced:
+                    arguments.append(self.forced[(cell, pin)])
                 else:
                     net = pins.get(pin)
                     arguments.append(local[net] if net in local else self.values.get(net, 0))
@@ -218,9 +226,8 @@ class Rectifier:
             local = self.evaluate(gates, pins, forced)
             right = self.mask
             for end in ends:
-                net = self.net_at(*end)
-                value = local[net] if net in local else self.values.get(net, 0)
-                target = self.targets.get(end, self.values.get(net, 0))
+                value = self.value_at(end[0], end[1], local)
+                target = self.targets.get(end, self.value_at(*end))
                 right &= ~(value ^ target)
                 if fine and (fine[0] | right) & self.mask != self.mask:
                     return None
@@ -228,8 +235,7 @@ class Rectifier:
         return fine[1] & ~fine[0], fine[0] & ~fine[1]
 
     def candidates(self, wrong):
-        # input pins of the logic in front of the wrong points, nearest first, and the loads of one net that
-        # lead to wrong points, taken together
+        # candidate pins, nearest first
         found = []
         seen = set()
         queue = [self.net_at(*point) for point in wrong]
@@ -267,10 +273,13 @@ class Rectifier:
                 if not gain or (chosen and (gain < chosen[0] or tried > chosen[3] + 20)) or tried > 2000:
                     break
                 tried += 1
+                _, _, seen = self.union(pins)
+                # a base net that an earlier group took must keep its function
+                if seen & self.sources:
+                    continue
                 verdict = self.judge(pins)
                 if verdict is None:
                     continue
-                _, _, seen = self.union(pins)
                 source = self.function(verdict[0], verdict[1], seen | self.frozen, cost)
                 if source is not None and (chosen is None or source[0] < chosen[2][0]):
                     chosen = (gain, pins, source, chosen[3] if chosen else tried)
@@ -279,16 +288,19 @@ class Rectifier:
             gain, pins, source, _ = chosen
             gates, _, seen = self.union(pins)
             self.values.update(self.evaluate(gates, pins, source[3]))
+            for pin in pins:
+                self.forced[pin] = source[3]
             self.frozen |= seen
-            self.cones = {}
-            actions.append((pins, source))
+            if source[1] == "base":
+                self.sources.add(source[2])
+            actions.append((pins, source, seen))
             self.log("eco patch: %s take %s %s%s (cost %d), %d points right"
                      % (" ".join("%s/%s" % pin for pin in pins), source[1], "inverted " if source[4] else "",
                         source[2], source[0], gain))
         return actions
 
     def function(self, ones, zeros, excluded, cost):
-        # the cheapest net of either design that is 1 on ones and 0 on zeros, or its complement
+        # cheapest net that fits
         best = None
         for design, values in (("base", self.base.values), ("new", self.new.values)):
             for net, value in values.items():
@@ -308,11 +320,10 @@ class Rectifier:
 
 
 class Patch:
-    def __init__(self, revision, base, new, log):
+    def __init__(self, revision, base, new):
         self.revision = revision
         self.base = base
         self.new = new
-        self.log = log
         self.cells = []
         self.nets = []
         self.reconnect = []
@@ -386,7 +397,7 @@ class Patch:
         value = self.new.values.get(net, 0)
         mask = self.new.mask
         equal = self.pick(self.index.get(value, []), net, near)
-        complement = self.pick(self.index.get(value ^ mask, []), net, near)
+        complement = None if equal else self.pick(self.index.get(value ^ mask, []), net, near)
         if value in (0, mask) and (net, None) not in self.banned:
             result = self.tie(1 if value else 0)
             self.cuts.append((net, None, value == mask))
@@ -420,12 +431,11 @@ class Patch:
         self.resolved[net] = result
         return result
 
-
     def available(self, value):
-        return any(net not in self.frozen and (None, net) not in self.banned for net in self.index.get(value, ()))
+        return any(net not in self.frozen for net in self.index.get(value, ()))
 
     def copy_cost(self, net, limit=64):
-        # new cells that resolving a net would take, counted roughly
+        # rough count of copied cells
         mask = self.new.mask
         seen = set()
         stack = [net]
@@ -436,7 +446,7 @@ class Patch:
                 continue
             seen.add(current)
             value = self.new.values.get(current, 0)
-            if value in (0, mask) or self.available(value) or self.available(value ^ mask):
+            if current in self.resolved or value in (0, mask) or self.available(value) or self.available(value ^ mask):
                 continue
             driver = self.new.netlist.drivers.get(current)
             if not driver or not driver[0] or self.new.master(driver[0]).kind != "logic":
@@ -509,6 +519,7 @@ def compare(base, new, skip_ports, folder, rename, log):
             elif base_net is not None and new_net is not None:
                 alike.append(("macro", cell, base_net, new_net, pin))
 
+    outputs = []
     for port, direction in sorted(new.netlist.ports.items()):
         if direction != "OUTPUT" or any(port.startswith(prefix) for prefix in skip_ports):
             continue
@@ -516,8 +527,9 @@ def compare(base, new, skip_ports, folder, rename, log):
         base_net = base.netlist.port_nets.get(port)
         points.append(("", port, new_net))
         if new.value(new_net) != base.value(base_net):
-            raise Failure("output %s changed; the patch reconnects only register and macro pins" % port)
-        alike.append(("output", port, base_net, new_net, None))
+            outputs.append(port)
+        else:
+            alike.append(("output", port, base_net, new_net, None))
 
     # pairs that the patterns could not tell apart are proved. Those that fail count as changed, and their
     # counterexamples join the patterns.
@@ -537,15 +549,15 @@ def compare(base, new, skip_ports, folder, rename, log):
         elif kind == "gate":
             raise Failure("the clock enable of register %s changed; the patch keeps the clock tree" % name)
         else:
-            raise Failure("output %s changed; the patch reconnects only register and macro pins" % name)
-    return changed, added, macro_pins, examples, points
+            outputs.append(name)
+    return changed, added, macro_pins, outputs, examples, points
 
 
 def build(revision, base, new, points, added, banned, log):
-    patch = Patch(revision, base, new, log)
+    patch = Patch(revision, base, new)
     patch.banned = banned
 
-    # new registers keep their names and take the clock of a base flop with the same gate
+    # new registers
     flops = {}
     for key, cell in base.registers.items():
         master = base.master(cell)
@@ -570,9 +582,11 @@ def build(revision, base, new, points, added, banned, log):
                                clock={"pin": master.clock, "like": base.netlist.raw[like]})
         pending.append((cell, entry, base.netlist.places.get(like)))
 
-    # base pins that take a new function, then copies of the new logic for the points still wrong
+    # rectification, then copies
     rectifier = Rectifier(base, new, points, patch.frozen, log)
-    for pins, (_, design, net, _, inverted) in rectifier.search(patch.copy_cost, 64):
+    actions = rectifier.search(patch.copy_cost, 64)
+    patch.frozen = rectifier.frozen
+    for pins, (_, design, net, _, inverted), _ in actions:
         near = base.netlist.places.get(pins[0][0])
         source = net if design == "base" else patch.resolve(net, near)
         if inverted:
@@ -581,7 +595,6 @@ def build(revision, base, new, points, added, banned, log):
             source = inverse
         for cell, pin in pins:
             patch.reconnect.append({"instance": base.netlist.raw[cell], "pin": pin, "net": source})
-    patch.frozen = rectifier.frozen
     targets = {(cell, pin): net for cell, pin, net in points}
     for cell, pin in sorted(rectifier.wrong()):
         if cell == "":
@@ -598,9 +611,8 @@ def build(revision, base, new, points, added, banned, log):
 
 
 def solve(session, points, added, skip_ports, folder, log):
-    # each net of the new netlist that the patch takes from the base is proved equal to it with scan free,
-    # and then the patched base is proved against the new netlist. A failure adds its counterexample to the
-    # patterns, and the patch is built again.
+    # The base nets that the patch takes are proved equal to their new partners with scan free, then the
+    # patched base is proved whole. A failure adds its counterexample to the patterns and the patch is built again.
     banned = set()
     kit = session.kit
     before = dead_cells(session.base_netlist, kit)
@@ -707,7 +719,7 @@ def dead_cells(netlist, kit):
 
 
 def verify(patched, new, kit, rename, skip_ports, folder):
-    # every point of the patched base is proved against the new netlist
+    # proof of every point
     check = View.__new__(View)
     check.netlist = patched
     check.kit = kit
@@ -759,7 +771,7 @@ def verify(patched, new, kit, rename, skip_ports, folder):
 
 
 def check_gates(view, net):
-    # clock gates between a clock pin and its port
+    # clock gates up to the port
     gates = []
     while True:
         driver = view.netlist.drivers.get(net)
@@ -817,21 +829,23 @@ def main():
         log("eco patch: %d and %d registers, %d-bit signatures (%.0f s)"
             % (len(session.base.registers), len(session.new.registers), session.patterns.width, time.time() - started))
 
-        changed, added, macro_pins, examples, points = compare(session.base, session.new, arguments.skip_ports,
-                                                               os.path.join(work, "compare"), rename, log)
+        changed, added, macro_pins, outputs, examples, points = compare(
+            session.base, session.new, arguments.skip_ports, os.path.join(work, "compare"), rename, log)
         for key in sorted(changed):
             log("changed register %s (%s)" % (key, ", ".join(pin for pin, _ in changed[key])))
         for key in added:
             log("new register %s" % key)
         for cell, pin in macro_pins:
             log("changed macro pin %s/%s" % (cell, pin))
+        for port in outputs:
+            log("changed output %s" % port)
         if examples:
             session.add(examples)
 
         patch, patched, removed, count = solve(session, points, added, arguments.skip_ports, work, log)
         log("eco patch: the patched base equals the new netlist at all %d points (%.0f s)"
             % (count, time.time() - started))
-    except Failure as failure:
+    except (Failure, ValueError, RuntimeError) as failure:
         log("eco patch: FAILED: %s" % failure)
         return 1
 
