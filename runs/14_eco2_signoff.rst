@@ -81,5 +81,12 @@ corrupted slices and the resets swept around the abort. The worst hold path is t
 inside engine 2's neighbor store. The frozen check found no change of ports, pins, pin order, outline, the
 M8 and M9 layers or the clock tree beyond the four new ``error`` flops on existing leaves.
 
+After sign-off the equivalence checker proved the routed netlist of the revision equal to its patched RTL,
+with the scan outputs left out and the scan enable held at 0, as ``equiv-final`` proves the base. It found
+no difference, and its verdict was equivalent with the 19 SRAMs compared at their pins
+(``tools/excerpts/eco2_equiv_final.txt``). It ran as ``make REV=eco2 -o build/dingle_ed-eco2/final.odb -o
+build/dingle_ed-eco2/synth/synth.v build/dingle_ed-eco2/equiv_final/pass``, because with ``REV`` set the
+base's rule for ``final.odb`` would otherwise rerun the finish step in the revision's folder.
+
 The DRC deck ran on 92 of the 456 windows, so most of the die was checked only by the router's own check
 (0 violations). The views of the revision were not written in this run.
