@@ -25,8 +25,8 @@ log=$(dirname "$record")/$name.log
 echo "== $name: $*"
 start=$SECONDS
 # a failing step that signoff/pending lists under its own name is open, not failed
-# sign-off's own verdict counts: an open or partial run is no pass
-if "$@" > "$log" 2>&1 && ! grep -qs "^SIGNOFF \(OPEN\|PARTIAL\)" "$log"; then
+# sign-off's own verdict counts: an open run is no pass (a partial one is what --only and --early give)
+if "$@" > "$log" 2>&1 && ! grep -qs "^SIGNOFF OPEN" "$log"; then
     result=passed
 elif grep -qs "^SIGNOFF OPEN" "$log"; then
     result=open
