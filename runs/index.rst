@@ -143,6 +143,15 @@ records hold the cause, the fix and the report lines.
      - incremental route of 316 nets
      - 0
      - 25,245
+   * - :doc:`13_eco1_rework`
+     - ``e2cc84c``
+     - eco1 from the run 10 base, SIGNOFF FAIL (goals, mutants), own checks 8 of 8
+     - +86.2
+     - 0
+     - +6.3 (FF)
+     - incremental route of 4,792 nets
+     - 0
+     - 25,414
    * - :doc:`14_eco2_signoff`
      - ``1cd7cb0``
      - eco2 from the run 10 base, SIGNOFF PASS, own checks 9 of 9
@@ -153,5 +162,5 @@ records hold the cause, the fix and the report lines.
      - 0
      - 25,245
 
-``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base, run 14 for eco2), against
+``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base, run 13 for eco1, run 14 for eco2), against
 which the ``record`` check compares later runs.
