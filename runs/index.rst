@@ -151,7 +151,7 @@ records hold the cause, the fix and the report lines.
      - +6.3 (FF)
      - incremental route of 4,792 nets
      - 0
-     - 25,414
+     - 25,415
    * - :doc:`14_eco2_signoff`
      - ``1cd7cb0``
      - eco2 from the run 10 base, SIGNOFF PASS, own checks 9 of 9
