@@ -82,7 +82,9 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
      - ``config_live`` of the base, unchanged
    * - ``layer_switch``
      - ``layer_switch`` encoded again, then the test ``neighbor_layer``
-   * - ``wide``, ``truncated``, ``drop``, ``edges``, ``reset_fabric``, ``reset_core``
+   * - ``drop``
+     - ``drop`` encoded again, then the test ``left_mvd``
+   * - ``wide``, ``truncated``, ``edges``, ``reset_fabric``, ``reset_core``
      - the case of the same name (``reset`` for the reset runs), encoded again
 
 .. list-table:: Cases of eco1
@@ -102,6 +104,14 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
        counts the bins of each.
      - a neighbor whose ``mb_layer_flag`` differs is unavailable after ``mb_layer_flag``, a skipped neighbor
        included. ``mb_skip_flag``, ``mb_layer_flag`` and ``mb_qp_delta`` keep the base rule.
+   * - ``left_mvd``
+     - 12 P slices of widths 4 to 13 whose layer alternates by row, so that every top neighbor below a
+       slice's first row has the other layer. Each absolute ``mvd_x`` and ``mvd_y`` is drawn from values on
+       both sides of 3 and 32, with bit 3 clear and set (0 to 4, 7 to 9, 12, 15, 16, 20, 23, 24, 27, 31 to
+       34, 39 to 41, 47, 48, 56, 63, 64, 100 and 1000). The first bin of both components thus takes its
+       increment from the left neighbor alone, for every range of the left value, beside a top neighbor of
+       the other layer and beside none. ``case.txt`` counts these bins.
+     - as above. Every slice decodes differently under the base rule.
    * - ``workload``, ``short``, ``layer_switch``, ``wide``, ``truncated``, ``reset``, ``drop``, ``edges``
      - the base case of the same name with the contexts of ``eco1``
      - as above

@@ -375,6 +375,7 @@ class Knobs:
         self.mvd = 6.0
         self.large_mvd = 0.02
         self.medium_mvd = 0.15
+        self.mvd_values = None
         self.extreme = 0.0
         self.full = 0.0
         self.layer = ("rectangle", 0.25, 0.65, 0, 1 << 16)
@@ -431,6 +432,8 @@ class SyntaxGenerator:
             value = 0
         elif kind == "alternate":
             value = (index + mode[1]) & 1
+        elif kind == "rows":
+            value = (address // self.width - self.first_mb // self.width + mode[1]) & 1
         elif kind == "random":
             value = int(self.chance(mode[1]))
         elif kind == "runs":
@@ -486,6 +489,9 @@ class SyntaxGenerator:
 
     def motion(self):
         knobs = self.knobs
+        if knobs.mvd_values:
+            magnitude = knobs.mvd_values[self.integer(0, len(knobs.mvd_values) - 1)]
+            return -magnitude if self.chance(0.5) else magnitude
         if self.chance(knobs.extreme):
             return self.extreme_value(-8192, 8191)
         if self.chance(knobs.large_mvd):

@@ -744,6 +744,78 @@ def neighbor_layer(revision="eco1"):
     return case
 
 
+MVD_RANGES = [(0, 2), (3, 7), (8, 15), (16, 23), (24, 31), (32, 32), (33, 33), (34, 39), (40, 47), (48, 8192)]
+TOP_STATES = ("other layer", "none")
+
+
+def left_mvd_coverage(case):
+    """Count the first bins of mvd_x and mvd_y whose increment comes from the left neighbor alone."""
+    counts = {}
+    for item in case.slices:
+        encoder = item.encoder
+        for record in encoder.records:
+            if record["skip"] or record["mb_type"] >= 3:
+                continue
+            address = record["address"]
+            left = encoder.left_of(address)
+            top = encoder.above(address)
+            if left is None or left["layer"] != record["layer"]:
+                continue
+            if top is not None and top["layer"] == record["layer"]:
+                continue
+            state = TOP_STATES[top is None]
+            for component, name in enumerate(("mvd_x", "mvd_y")):
+                magnitude = abs(left["mvd"][component])
+                span = next(span for span in MVD_RANGES if span[0] <= magnitude <= span[1])
+                key = (name, span, state)
+                counts[key] = counts.get(key, 0) + 1
+    missing = [(name, span, state) for name in ("mvd_x", "mvd_y") for span in MVD_RANGES for state in TOP_STATES
+               if not counts.get((name, span, state))]
+    return counts, missing
+
+
+def left_mvd(revision="eco1"):
+    case = Case("left_mvd", 202, "P slices whose motion vector differences take their increment from the left "
+                "neighbor alone, with values around 3 and 32", revision)
+    case.load_tables()
+    case.set_map(0b10)
+
+    # Layers alternate by row, so every top neighbor below the slice's first row has the other layer.
+    values = [0, 1, 2, 3, 4, 7, 8, 9, 12, 15, 16, 20, 23, 24, 27, 31, 32, 33, 34, 39, 40, 41, 47, 48, 56, 63, 64,
+              100, 1000]
+    knobs = dict(skip=0.1, intra=0.05, mvd_values=values, quadrant=0.3, chroma=(0.6, 0.3, 0.1), block=0.5,
+                 density=0.3)
+    plans = [(7, 0, 28), (9, 4, 30), (12, 0, 36), (5, 2, 20), (8, 24, 32), (11, 3, 33), (6, 0, 24), (10, 15, 30),
+             (4, 1, 16), (13, 0, 39), (7, 30, 28), (9, 9, 27)]
+    for number, (width, first_mb, macroblocks) in enumerate(plans):
+        layer = ("rows", number & 1)
+        case.add_slice(SLICE_P, case.uniform(24, 36), width, first_mb, 20 + number, macroblocks=macroblocks,
+                       knobs=Knobs(layer=layer, **knobs))
+    counts, missing = left_mvd_coverage(case)
+    if missing:
+        raise AssertionError("left_mvd reaches no bin for %s" % missing)
+
+    # every slice must decode differently under the base rule
+    results = case.results()
+    base = BlockModel(revision="base").run(case.packets)
+    same = [number for number, result in results.items() if base[number].entries == result.entries]
+    if same:
+        raise AssertionError("left_mvd: slices %s decode the same under the base rule" % same)
+
+    case.rules += ["First bins of mvd_x and mvd_y whose increment comes from the left neighbor alone, by the",
+                   "left neighbor's absolute value of that component and by the top neighbor, which has the",
+                   "other layer or does not exist. Every slice decodes differently under the base rule.",
+                   "",
+                   "%-10s %-10s %-12s %s" % ("element", "left", "top other", "no top")]
+    for name in ("mvd_x", "mvd_y"):
+        for span in MVD_RANGES:
+            label = str(span[0]) if span[0] == span[1] else ("%d and up" % span[0] if span[1] == 8192
+                                                             else "%d to %d" % span)
+            case.rules.append("%-10s %-10s %-12d %d" % (name, label, counts[(name, span, TOP_STATES[0])],
+                                                        counts[(name, span, TOP_STATES[1])]))
+    return case
+
+
 # eco2: stream errors
 
 def stream_error(revision="eco2"):
@@ -803,7 +875,7 @@ REENCODED = ["workload", "short", "layer_switch", "wide", "truncated", "reset", 
 
 REVISION_BUILDERS = {
     "base": BUILDERS,
-    "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED] + [neighbor_layer],
+    "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED] + [neighbor_layer, left_mvd],
     "eco2": [stream_error, error_reset],
 }
 

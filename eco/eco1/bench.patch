@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 98cd5d6..78841e1 100644
+index 98cd5d6..58a6918 100644
 --- a/design.json
 +++ b/design.json
-@@ -55,30 +55,31 @@
+@@ -55,30 +55,32 @@
      "inc": [],
      "timescale": "1ns/1ps",
      "data": [
@@ -23,7 +23,8 @@ index 98cd5d6..78841e1 100644
 +      "eco/eco1/cases/drop",
 +      "eco/eco1/cases/reset",
 +      "eco/eco1/cases/edges",
-+      "eco/eco1/cases/neighbor_layer"
++      "eco/eco1/cases/neighbor_layer",
++      "eco/eco1/cases/left_mvd"
      ],
      "seconds": 10,
      "plusargs": [
@@ -46,7 +47,7 @@ index 98cd5d6..78841e1 100644
 +      "+test=layer_switch +case=layer_switch +revision=eco1 +next=neighbor_layer",
 +      "+test=wide +case=wide +revision=eco1",
 +      "+test=truncated +case=truncated +revision=eco1",
-+      "+test=drop +case=drop +revision=eco1",
++      "+test=drop +case=drop +revision=eco1 +next=left_mvd",
 +      "+test=edges +case=edges +gaps=10 +revision=eco1",
 +      "+test=reset_fabric +case=reset +revision=eco1",
 +      "+test=reset_core +case=reset +revision=eco1"
@@ -54,7 +55,7 @@ index 98cd5d6..78841e1 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index e570984..9ba16bf 100644
+index e570984..ccc1dac 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -117,7 +118,7 @@ index e570984..9ba16bf 100644
        end
        "config_live", "reset_fabric", "reset_core": gap_percent = 8'd5;
        "layer_switch": gap_percent = 8'd20;
-+      "neighbor_layer": gap_percent = 8'd10;
++      "neighbor_layer", "left_mvd": gap_percent = 8'd10;
        "truncated": begin
          gap_percent = 8'd20;
          spread = 1'b1;
