@@ -51,9 +51,11 @@ Sign-off
 Every other check passed: bench (the 12 eco1 runs), frozen (ports, clock tree but the 24 new flops, pins,
 pin order, outline, M8 and M9), equivalence with the synthesized patched RTL (264 outputs, 14,074 register
 next states), slack, electrical, crossings, gate simulation, power, IR, DRC in the drawn windows and LVS.
-The mutant that survived in the new logic leaves bit 3 of the left neighbor's motion vector sum at 0 in the
-comparison with 32. No eco1 case has a left neighbor of the same layer whose sum is near 32 while the top
-neighbor is of the other layer, so the bench needs such a case.
+The mutant that survived in the new logic leaves bit 3 of the left neighbor's motion vector magnitude at 0
+in the comparison with 32. A later case, ``left_mvd``, decodes every magnitude class with the left neighbor
+alone, and the mutant still survived (25 of 30 again, ``--only mutants``). The parser clamps each magnitude to
+33 before the neighbor store, and the bit decides the comparison only at 40, so the mutant changes no output.
+Sign-off does not try the proof that would set it aside on a design of this size.
 
 .. list-table::
    :header-rows: 1
@@ -98,4 +100,4 @@ What follows
 Two well-founded attempts have missed the limit. A third needs the netlist step to rectify the context
 select in place, rewiring the base's gates behind the ``mb_type`` candidate at several points at once rather
 than copying the cones. About 36 gates per engine differ where the change starts, so such a patch would take
-about 170 cells and the 24 flops. The bench needs the case named above. Neither was done here.
+about 170 cells and the 24 flops. That was not done here.
