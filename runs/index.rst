@@ -161,6 +161,15 @@ records hold the cause, the fix and the report lines.
      - incremental route of 415 nets
      - 0
      - 25,245
+   * - :doc:`15_base_signoff_repeat`
+     - ``f59006a``
+     - sign-off of the run 10 build, SIGNOFF PASS
+     - +84.7
+     - 0
+     - +7.9 (FF)
+     - not recorded
+     - 0
+     - 25,238
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base, run 13 for eco1, run 14 for eco2), against
 which the ``record`` check compares later runs.
