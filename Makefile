@@ -79,6 +79,9 @@ views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib $(BUILD)/vi
 	$(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
 picture: $(BUILD)/placed.png
 
+# a revision's databases come only from its late change (flow/eco.mk), so with REV set no stage below
+# can rebuild them in the revision's folder
+ifndef REV
 $(BUILD)/floorplan.odb: $(call stamps,flow/floorplan.tcl $(common) $(SYNTH_NETLIST)) $(H)/vars/floorplan
 	$(call layout,floorplan)
 
@@ -124,6 +127,7 @@ $(BUILD)/views/$(TOP).gds: $(BUILD)/final.gds
 $(BUILD)/placed.png: $(call stamps,scripts/picture.tcl $(BUILD)/placed.odb)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE=$@ \
 		openroad -exit -no_splash -threads $(THREADS) scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+endif
 
 # test cases from the reference model, regenerated and checked against a fresh decode
 model:
