@@ -57,7 +57,7 @@ common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
 .PHONY: equiv-final views picture readme-picture model check-floorplan early ci signoff sram-views clean FORCE
-.PHONY: signoff-runs signoff-checks check-flow-gate
+.PHONY: check-flow-gate
 .PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
@@ -218,27 +218,39 @@ ci: sram-views
 	checks/step.sh --tally $(BUILD)/ci/steps
 
 # a clean build of the base and of each revision to GDS, sign-off of all three and every own check on each,
-# in one tally. Sign-off runs one design at a time, and the own checks run beside it.
+# in one tally. Once the base is built, the three designs go side by side, each with its sign-off and its
+# own checks beside it. The base flow keeps its thread count, since a run repeats exactly only at a fixed count,
+# and the thread counts of the three designs add up to the machine's 15 cores.
 SIGNOFF_STEP = checks/step.sh $(BUILD)/signoff/steps
 DESIGNS = $(TOP) $(addprefix $(TOP)-,$(REVISIONS))
 CHECKS = flow-gate floorplan clock-insertion slvt-share $(subst _,-,$(OWN_CHECKS))
+SIGNOFF_THREADS = 3
+CHECK_THREADS = 2
+revision_of = $(patsubst $(TOP)-%,%,$(filter $(TOP)-%,$(1)))
 
 signoff: sram-views
 	rm -rf $(BUILD) $(addprefix $(BUILD)-,$(REVISIONS)) build/signoff
 	$(SIGNOFF_STEP) gds $(MAKE) gds
-	for revision in $(REVISIONS); do $(SIGNOFF_STEP) gds-$$revision $(MAKE) $$revision; done
-	$(MAKE) -j 2 signoff-runs signoff-checks
+	$(MAKE) -j $(words $(DESIGNS)) $(addprefix signoff-design-,$(DESIGNS))
 	checks/step.sh --tally $(BUILD)/signoff/steps
 
-signoff-runs:
-	for design in $(DESIGNS); do \
-		$(SIGNOFF_STEP) signoff-$$design signoff run signoff/$$design.toml -j $(THREADS) --out build/signoff/$$design; \
-	done
+# a revision is laid out first, at the thread count its sign-off and checks take after it
+signoff-design-%:
+	$(if $(call revision_of,$*),$(SIGNOFF_STEP) gds-$(call revision_of,$*) \
+		$(MAKE) $(call revision_of,$*) THREADS=$$(($(SIGNOFF_THREADS) + $(CHECK_THREADS))))
+	$(MAKE) -j 2 signoff-run-$* signoff-checks-$*
 
-signoff-checks:
-	for revision in "" $(REVISIONS); do for check in $(CHECKS); do \
-		$(SIGNOFF_STEP) $$check$${revision:+-$$revision} $(MAKE) REV=$$revision check-$$check; \
-	done; done
+signoff-run-%:
+	$(SIGNOFF_STEP) signoff-$* signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
+
+# the hand-off views come first, then the checks
+signoff-checks-%:
+	$(SIGNOFF_STEP) views$(if $(call revision_of,$*),-$(call revision_of,$*)) \
+		$(MAKE) views$(if $(call revision_of,$*),-$(call revision_of,$*)) THREADS=$(CHECK_THREADS)
+	for check in $(CHECKS); do \
+		$(SIGNOFF_STEP) $$check$(if $(call revision_of,$*),-$(call revision_of,$*)) \
+			$(MAKE) REV=$(call revision_of,$*) THREADS=$(CHECK_THREADS) check-$$check; \
+	done
 
 clean:
 	rm -rf $(BUILD)
