@@ -9,6 +9,20 @@ FLOORPLAN_INPUTS = --floorplan $(BASE_BUILD)/scan.def --placed $(BUILD)/final.de
 FLOW_GATE_ARGS = --stages eco finish
 else
 
+# a revision with a hand edit of the base netlist (eco/REV/edit.tcl) takes it in place of the generated patch.
+# The base netlist with the edit applied is proved equal to the patched RTL before the layout step runs.
+eco_patch = $(or $(wildcard eco/$(1)/edit.tcl),$(2)/patch.tcl)
+eco_proof = $(if $(wildcard eco/$(1)/edit.tcl),$(2)/equiv_patched/pass)
+
+define edited_revision
+$(2)/patched.v: $(addprefix $(2)/hash/,flow/eco_netlist.tcl flow/eco_apply.tcl eco/$(1)/edit.tcl $(BASE_BUILD)/final.odb)
+	mkdir -p $(2)/logs
+	BUILD=$(2) BASE_BUILD=$(BASE_BUILD) ECO_PATCH=eco/$(1)/edit.tcl $$(LAYOUT) flow/eco_netlist.tcl 2>&1 | tee $(2)/logs/eco_netlist.log
+
+$(2)/equiv_patched/pass: $(2)/patched.v $(2)/synth/synth.v FORCE
+	$$(MAKE) --no-print-directory REV=$(1) $$@
+endef
+
 # one revision: its patched sources, their synthesis, the patch against the routed base, the change on the
 # base database, fill and reports, GDS and views. Every step is keyed by the content of its inputs, the base's
 # final database among them.
@@ -35,9 +49,9 @@ $(2)/patch.json: $(addprefix $(2)/hash/,scripts/eco_patch.py scripts/eco_netlist
 $(2)/patch.tcl: $(addprefix $(2)/hash/,scripts/json_to_tcl.py $(2)/patch.json)
 	python3 scripts/json_to_tcl.py $(2)/patch.json patch $$@
 
-$(2)/routed.odb: $(addprefix $(2)/hash/,flow/eco.tcl $(common) $(wildcard $(HOOKS)/eco_repair.tcl) $(BASE_BUILD)/final.odb $(2)/patch.tcl) $(2)/hash/vars/eco
+$(2)/routed.odb: $(addprefix $(2)/hash/,flow/eco.tcl flow/eco_apply.tcl $(common) $(wildcard $(HOOKS)/eco_repair.tcl) $(BASE_BUILD)/final.odb $(call eco_patch,$(1),$(2))) $(2)/hash/vars/eco $(call eco_proof,$(1),$(2))
 	mkdir -p $(2)/logs $(2)/reports
-	BUILD=$(2) BASE_BUILD=$(BASE_BUILD) ECO_PATCH=$(2)/patch.tcl $$(LAYOUT) flow/eco.tcl 2>&1 | tee $(2)/logs/eco.log
+	BUILD=$(2) BASE_BUILD=$(BASE_BUILD) ECO_PATCH=$(call eco_patch,$(1),$(2)) $$(LAYOUT) flow/eco.tcl 2>&1 | tee $(2)/logs/eco.log
 
 $(2)/final.odb: $(addprefix $(2)/hash/,flow/finish.tcl $(common) $(2)/routed.odb) $(2)/hash/vars/eco
 	BUILD=$(2) $$(LAYOUT) flow/finish.tcl 2>&1 | tee $(2)/logs/finish.log
@@ -61,4 +75,5 @@ endef
 
 ECO_VARS = SCAN_TWINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS
 $(foreach rev,$(REVISIONS),$(eval $(call revision,$(rev),$(BASE_BUILD)-$(rev))))
+$(foreach rev,$(REVISIONS),$(if $(wildcard eco/$(rev)/edit.tcl),$(eval $(call edited_revision,$(rev),$(BASE_BUILD)-$(rev)))))
 endif
