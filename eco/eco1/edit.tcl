@@ -250,21 +250,22 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         set sum($bit) [[inverted ${store}increments\[$bit\]] getName]
     }
     set layer_inverted [[inverted ${parser}layer] getName]
-    set layer [value_of ${parser}layer ${here}layer]
 
     # neighbors of the same layer
     # the top record's layer and mb_type bits are gone from the base, so they come from the registered sums
-    # once the left neighbor's part is known
+    # once the left neighbor's part is known. Each neighbor is compared with the layer by one XOR, since the
+    # increments feed the context select of the same cycle and every level counts there.
     set left_layer [gate ${here}left_layer NOR2x1 [list A $left_absent B $left_field(1)]]
     set left_type [gate ${here}left_type NOR2x1 [list A $left_absent B $left_field(2)]]
     set top_layer [gate ${here}top_layer OAI21x1 [list A1 $sum(14) A2 $left_layer B $sum(15)]]
-    set top_type [gate ${here}top_type OAI21x1 [list A1 $sum(12) A2 $left_type B $sum(13)]]
-    set left_match_0 [gate ${here}left_match_0 NOR2x1 [list A $left_absent B $left_layer]]
-    set top_match_0 [gate ${here}top_match_0 NOR2x1 [list A $top_absent B $top_layer]]
-    set left_kept [gate ${here}left_kept AO22x1 [list A1 $layer A2 $left_layer B1 $layer_inverted B2 $left_match_0]]
-    set top_kept [gate ${here}top_kept AO22x1 [list A1 $layer A2 $top_layer B1 $layer_inverted B2 $top_match_0]]
-    set left_dropped [gate ${here}left_dropped INVx1 [list A $left_kept]]
-    set top_dropped [gate ${here}top_dropped INVx1 [list A $top_kept]]
+    set top_layer_inverted [gate ${here}top_layer_inverted OA21x2 [list A1 $sum(14) A2 $left_layer B $sum(15)]]
+    set top_type_inverted [gate ${here}top_type_inverted OA21x2 [list A1 $sum(12) A2 $left_type B $sum(13)]]
+    set left_other [gate ${here}left_other_layer XOR2x1 [list A $left_field(1) B $layer_inverted]]
+    set top_other [gate ${here}top_other_layer XNOR2x1 [list A $top_layer B $layer_inverted]]
+    set left_kept [gate ${here}left_kept NOR2x1 [list A $left_absent B $left_other]]
+    set left_dropped [gate ${here}left_dropped OR2x2 [list A $left_absent B $left_other]]
+    set top_kept [gate ${here}top_kept AOI21x1 [list A1 $layer_inverted A2 $top_absent B $top_other]]
+    set top_dropped [gate ${here}top_dropped AO21x1 [list A1 $layer_inverted A2 $top_absent B $top_other]]
 
     # availability of the coded block flag contexts
     redirect [readers ${store}left_available] $left_kept $left_dropped
@@ -275,15 +276,21 @@ for {set engine 0} {$engine < $engines} {incr engine} {
                               3 top chroma_increment0_top 2 left chroma_increment0_left
                               1 top chroma_increment1_top 0 left chroma_increment1_left} {
         set flag [[inverted ${store}increments\[$bit\]] getName]
-        set dropped [set ${side}_dropped]
+        if {$side eq "left"} {
+            set masters {NOR3x1 OR3x1}
+            set inputs [list A $flag B $left_absent C $left_other]
+        } else {
+            set masters {AOI211x1 AO211x2}
+            set inputs [list A1 $layer_inverted A2 $top_absent B $flag C $top_other]
+        }
         set readers [readers ${store}increments\[$bit\]]
         set true ""
         set false ""
         if {[read_as $readers 1]} {
-            set true [gate ${here}$label NOR2x1 [list A $flag B $dropped]]
+            set true [gate ${here}$label [lindex $masters 0] $inputs]
         }
         if {[read_as $readers 0]} {
-            set false [gate ${here}${label}_inverted OR2x2 [list A $flag B $dropped]]
+            set false [gate ${here}${label}_inverted [lindex $masters 1] $inputs]
         }
         redirect $readers $true $false
     }
@@ -312,14 +319,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     }
 
     # motion vector increments
-    # the registered sum when both neighbors are kept, the left or top magnitude alone, or zero. The high
-    # bits are read inverted and the low bits as they are, so each takes the form that needs no inverter.
-    set both [gate ${here}both_kept NOR2x1 [list A $left_dropped B $top_dropped]]
-    set left_only [gate ${here}left_only NOR2x1 [list A $left_dropped B $top_kept]]
-    set top_only [gate ${here}top_only NOR2x1 [list A $top_dropped B $left_kept]]
-    set not_both [gate ${here}both_kept_inverted OR2x2 [list A $left_dropped B $top_dropped]]
-    set not_left_only [gate ${here}left_only_inverted OR2x2 [list A $left_dropped B $top_kept]]
-    set not_top_only [gate ${here}top_only_inverted OR2x2 [list A $top_dropped B $left_kept]]
+    # the registered sum when both neighbors are kept, the left or top magnitude alone, or zero, selected last
+    # by the top neighbor. The high bits are read inverted and the low bits as they are.
     foreach component {0 1} high_bit {11 9} low_bit {10 8} first {9 15} {
         set left_bits {}
         set top_bits {}
@@ -329,11 +330,14 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         }
         lassign [magnitude_increment ${here}left_mvd_$component $left_bits] left_high left_low
         lassign [magnitude_increment ${here}top_mvd_$component $top_bits] top_high top_low
-        set high [gate ${here}mvd_increment_${component}_high_inverted OA222x2 [list \
-            A1 $not_both A2 $sum($high_bit) B1 $not_left_only B2 $left_high C1 $not_top_only C2 $top_high]]
-        set low [gate ${here}mvd_increment_${component}_low AO222x2 [list \
-            A1 $both A2 [value_of ${store}increments\[$low_bit\] ${here}sum_increment_${component}_low] \
-            B1 $left_only B2 $left_low C1 $top_only C2 $top_low]]
+        set name ${here}mvd_increment_${component}
+        set sum_low [value_of ${store}increments\[$low_bit\] ${name}_sum_low]
+        set top_kept_low [gate ${name}_low_top_kept AO22x1 [list A1 $left_kept A2 $sum_low B1 $left_dropped B2 $top_low]]
+        set top_dropped_low [gate ${name}_low_top_dropped AND2x2 [list A $left_kept B $left_low]]
+        set low [gate ${name}_low AO22x1 [list A1 $top_kept A2 $top_kept_low B1 $top_dropped B2 $top_dropped_low]]
+        set top_kept_high [gate ${name}_high_top_kept_inverted AO22x1 [list A1 $left_kept A2 $sum($high_bit) B1 $left_dropped B2 $top_high]]
+        set top_dropped_high [gate ${name}_high_top_dropped_inverted OR2x2 [list A $left_dropped B $left_high]]
+        set high [gate ${name}_high_inverted AO22x1 [list A1 $top_kept A2 $top_kept_high B1 $top_dropped B2 $top_dropped_high]]
         foreach bit [list $high_bit $low_bit] {
             foreach reader [readers ${store}increments\[$bit\]] {
                 lassign $reader iterm value
@@ -348,10 +352,10 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     # mb_type's first context for each value of the layer bin
     # the two candidates' index logic shares cells in the base. Candidate 0's is the one that the mvd_x
     # increment also reaches within two cells, since only candidate 0 leads to mvd_x.
-    set type_left_1 [gate ${here}type_left_1 AND2x2 [list A $left_layer B $left_type]]
-    set type_left_0 [gate ${here}type_left_0 AND2x2 [list A $left_match_0 B $left_type]]
-    set type_top_1 [gate ${here}type_top_1 AND2x2 [list A $top_layer B $top_type]]
-    set type_top_0 [gate ${here}type_top_0 AND2x2 [list A $top_match_0 B $top_type]]
+    set type_left_1 [gate ${here}type_left_1 NOR3x1 [list A $left_absent B $left_field(1) C $left_field(2)]]
+    set type_left_0 [gate ${here}type_left_0 XOR2x1 [list A $left_type B $type_left_1]]
+    set type_top_1 [gate ${here}type_top_1 NOR2x1 [list A $top_layer_inverted B $top_type_inverted]]
+    set type_top_0 [gate ${here}type_top_0 NOR3x1 [list A $top_absent B $top_layer C $top_type_inverted]]
     set mvd_x {}
     foreach bit {10 11} {
         foreach reader [readers ${store}increments\[$bit\]] {
