@@ -70,5 +70,8 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 ROUTING_ADJUSTMENT = 0.25
 
+# late changes
+ECO_WINDOW = 3
+
 # fill
 FILL_CELLS = $(foreach vt,$(VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -169,21 +169,22 @@ dict for {name net} $touched {
 puts "eco $revision: [llength $added] cells added ([llength $flops] flops), [llength [dict get $patch reconnect]] pins reconnected, [llength [dict get $patch remove]] cells swept"
 
 # placement targets
-# each new cell goes to the mean place of the base pins on its nets, and cells that only meet new cells follow
-# them. Nets of more than 32 pins (resets, enables) would pull everything to the middle and are left out.
-set anchors [dict create]
+# a new cell that drives base pins goes to the mean place of those loads. Any other new cell takes the mean of
+# the base cells that drive it and of the new cells on its nets, in rounds. Nets of more than 32 pins (resets,
+# enables) would pull everything to the middle and are left out.
+set loads [dict create]
+set drivers [dict create]
 set partners [dict create]
 foreach instance $added {
-    set sums {0 0 0}
     foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set pins [concat [$net getITerms] [$net getBTerms]]
-        if {[llength $pins] > 32} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 32} {
             continue
         }
+        set output [$iterm isOutputSignal]
         foreach other [$net getITerms] {
             set neighbor [$other getInst]
             if {$neighbor eq $instance} {
@@ -191,47 +192,75 @@ foreach instance $added {
             }
             if {[dict exists $new $neighbor]} {
                 dict lappend partners $instance $neighbor
-                continue
+            } elseif {$output && [$other isInputSignal]} {
+                dict lappend loads $instance [center $neighbor]
+            } elseif {!$output && [$other isOutputSignal]} {
+                dict lappend drivers $instance [center $neighbor]
             }
-            lassign [center $neighbor] x y
-            set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}] [expr {[lindex $sums 2] + 1}]]
         }
         foreach bterm [$net getBTerms] {
             lassign [$bterm getFirstPinLocation] found x y
-            if {$found} {
-                set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}] [expr {[lindex $sums 2] + 1}]]
+            if {!$found} {
+                continue
+            }
+            if {$output && [$bterm getIoType] eq "OUTPUT"} {
+                dict lappend loads $instance [list $x $y]
+            } elseif {!$output && [$bterm getIoType] eq "INPUT"} {
+                dict lappend drivers $instance [list $x $y]
             }
         }
     }
-    dict set anchors $instance $sums
 }
+
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {round(double($x) / [llength $points])}] [expr {round(double($y) / [llength $points])}]]
+}
+
 set core [$block getCoreArea]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set places [dict create]
+set followers {}
 foreach instance $added {
-    dict set places $instance [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    if {[dict exists $loads $instance]} {
+        dict set places $instance [mean [dict get $loads $instance]]
+    } elseif {[dict exists $drivers $instance]} {
+        dict set places $instance [mean [dict get $drivers $instance]]
+        lappend followers $instance
+    } else {
+        dict set places $instance $middle
+        lappend followers $instance
+    }
 }
 for {set round 0} {$round < 20} {incr round} {
-    foreach instance $added {
-        lassign [dict get $anchors $instance] x y count
+    foreach instance $followers {
+        set points {}
+        if {[dict exists $drivers $instance]} {
+            set points [dict get $drivers $instance]
+        }
         if {[dict exists $partners $instance]} {
             foreach neighbor [dict get $partners $instance] {
-                lassign [dict get $places $neighbor] px py
-                set x [expr {$x + $px}]
-                set y [expr {$y + $py}]
-                incr count
+                lappend points [dict get $places $neighbor]
             }
         }
-        if {$count > 0} {
-            dict set places $instance [list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]]
+        if {[llength $points]} {
+            dict set places $instance [mean $points]
         }
     }
 }
 foreach instance $added {
     lassign [dict get $places $instance] x y
-    set x [expr {max([$core xMin], min([$core xMax] - [[$instance getMaster] getWidth], $x))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [[$instance getMaster] getHeight], $y))}]
+    set master [$instance getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
     $instance setLocation $x $y
     $instance setPlacementStatus PLACED
+    dict set places $instance [list $x $y]
 }
 
 # clock leaves
@@ -377,19 +406,132 @@ close $listing
 # finish.tcl lays it again.
 remove_fillers
 
-# legal places for the new cells alone
-set locked {}
-foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $new $instance]} {
-        $instance setPlacementStatus LOCKED
-        lappend locked $instance
+# cells that drive clock nets
+set tree [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set tree [$iterm getInst] 1
+        }
     }
 }
-detailed_placement
-foreach instance $locked {
-    $instance setPlacementStatus PLACED
+
+# base cells as they stand
+set status [dict create]
+set orients [dict create]
+foreach instance [$block getInsts] {
+    if {![dict exists $new $instance]} {
+        dict set status $instance [$instance getPlacementStatus]
+        dict set orients [$instance getName] [$instance getOrient]
+    }
 }
+
+proc lock_base {} {
+    dict for {instance state} $::status {
+        if {$state eq "PLACED"} {
+            $instance setPlacementStatus LOCKED
+        }
+    }
+}
+
+proc unlock_base {} {
+    dict for {instance state} $::status {
+        $instance setPlacementStatus $state
+    }
+}
+
+proc distance {instance} {
+    lassign [dict get $::places $instance] x y
+    lassign [$instance getLocation] lx ly
+    return [expr {abs($lx - $x) + abs($ly - $y)}]
+}
+
+# legal places for the new cells
+# with every base cell locked, each new cell takes the nearest free sites.
+lock_base
+detailed_placement
+
+# a new cell left further than the window from its target goes back to it, and the base logic cells within
+# the window may give way to it. Flops and cells on clock nets stay, so that no clock wire changes.
+set window [expr {round($::env(ECO_WINDOW) * $dbu)}]
+set far {}
+foreach instance $added {
+    if {[distance $instance] > $window} {
+        lappend far $instance
+    }
+}
+set yielding [dict create]
+if {[llength $far]} {
+    set bucket [expr {4 * $window}]
+    set cells [dict create]
+    dict for {instance state} $status {
+        if {$state ne "PLACED" || [physical $instance] || [dict exists $tree $instance]
+            || [[$instance getMaster] isSequential]} {
+            continue
+        }
+        lassign [center $instance] x y
+        dict lappend cells [expr {$x / $bucket}],[expr {$y / $bucket}] $instance
+    }
+    foreach instance $added {
+        $instance setPlacementStatus LOCKED
+    }
+    foreach instance $far {
+        lassign [dict get $places $instance] x y
+        $instance setPlacementStatus PLACED
+        $instance setLocation $x $y
+        set master [$instance getMaster]
+        set left [expr {$x - $window}]
+        set right [expr {$x + [$master getWidth] + $window}]
+        set bottom [expr {$y - $window}]
+        set top [expr {$y + [$master getHeight] + $window}]
+        for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
+            for {set row [expr {$bottom / $bucket}]} {$row <= $top / $bucket} {incr row} {
+                if {![dict exists $cells $column,$row]} {
+                    continue
+                }
+                foreach other [dict get $cells $column,$row] {
+                    lassign [center $other] cx cy
+                    if {$cx >= $left && $cx <= $right && $cy >= $bottom && $cy <= $top} {
+                        $other setPlacementStatus PLACED
+                        dict set yielding $other [$other getLocation]
+                    }
+                }
+            }
+        }
+    }
+    detailed_placement
+    foreach instance $added {
+        $instance setPlacementStatus PLACED
+    }
+}
+unlock_base
 check_placement -verbose
+
+# base cells that gave way are wired again
+set shifted 0
+dict for {instance place} $yielding {
+    if {$place ne [$instance getLocation]} {
+        incr shifted
+        foreach iterm [$instance getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set total 0
+set worst 0
+foreach instance $added {
+    set total [expr {$total + [distance $instance]}]
+    set worst [expr {max($worst, [distance $instance])}]
+}
+puts [format "eco %s: new cells %.2f um from their targets on average, %.2f um at most, %d past the window\
+    of %.1f um, %d base cells gave way" $revision [expr {double($total) / max(1, [llength $added]) / $dbu}]\
+    [expr {double($worst) / $dbu}] [llength $far] $::env(ECO_WINDOW) $shifted]
 
 # new wires
 foreach net [dict values $touched] {
