@@ -587,26 +587,72 @@ if {[catch route message]} {
 }
 
 # timing on extracted wires, repaired only where the change broke it
-# the repair sizes and moves cells, and its legalization shifted a clock buffer and a root gate by up to
-# 0.16 um in eco1. The buffers and gates that drive clock nets are held for it, since the tree is frozen.
-set tree {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [$driver getPlacementStatus] eq "PLACED"} {
-            $driver setPlacementStatus LOCKED
-            $driver setDoNotTouch 1
-            lappend tree $driver
+# the base met setup and hold at every end, so each end that misses now was made to miss by the change.
+set base_slack [open $::env(BASE_BUILD)/reports/final_slack.txt]
+set text [read $base_slack]
+close $base_slack
+if {![regexp {worst slack max (\S+)} $text whole setup] || ![regexp {worst slack min (\S+)} $text whole hold]
+    || $setup < 0 || $hold < 0} {
+    error "eco: the base's final_slack.txt does not show setup and hold met"
+}
+
+proc missed_ends {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min_max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        if {[$path_end slack] < 0} {
+            lappend ends $path_end
         }
     }
+    return $ends
 }
+
+# the repair first has the new cells alone: base cells are locked and kept from it. Ends that still miss
+# then free the base cells on their failing paths, in at most two more rounds, and a freed cell may change
+# to no larger cell, so that it needs no room and stays where it is. Cells on clock nets stay held, since
+# the tree is frozen.
+set kept [dict create]
+dict for {instance state} $status {
+    if {![physical $instance]} {
+        dict set kept $instance [$instance isDoNotTouch]
+        $instance setDoNotTouch 1
+    }
+}
+lock_base
 run_hook eco_repair
-foreach instance $tree {
-    $instance setDoNotTouch 0
-    $instance setPlacementStatus PLACED
+set freed [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+    set ends [missed_ends]
+    puts "eco $revision: [llength $ends] ends miss after repair round $round"
+    if {![llength $ends]} {
+        break
+    }
+    set_opt_config -limit_sizing_area 1.0
+    foreach path_end $ends {
+        foreach pin [[$path_end path] pins] {
+            if {[$pin instance] eq "NULL"} {
+                continue
+            }
+            set instance [sta::sta_to_db_inst [$pin instance]]
+            if {[dict exists $kept $instance] && ![dict exists $tree $instance]
+                && ![dict get $kept $instance]} {
+                $instance setDoNotTouch 0
+                dict set freed $instance 1
+            }
+        }
+    }
+    puts "eco $revision: [dict size $freed] base cells freed for the repair"
+    run_hook eco_repair
+}
+reset_opt_config -limit_sizing_area
+dict for {instance touch} $kept {
+    $instance setDoNotTouch $touch
+}
+unlock_base
+if {$round > 2} {
+    set ends [missed_ends]
+    puts "eco $revision: [llength $ends] ends miss after the last repair round"
 }
 
 # rerouted long nets can break the antenna rule again, so the route is repeated while any is left
@@ -634,9 +680,9 @@ foreach instance [$block getInsts] {
         dict incr counts resized
         puts $listing "resized $name $master [[$instance getMaster] getName]"
     }
-    if {$place ne [$instance getLocation]} {
+    if {$place ne [$instance getLocation] || [dict get $orients $name] ne [$instance getOrient]} {
         dict incr counts moved
-        puts $listing "moved $name $place [$instance getLocation]"
+        puts $listing "moved $name $place [$instance getLocation] [dict get $orients $name] [$instance getOrient]"
     }
 }
 foreach name [dict keys $before] {
