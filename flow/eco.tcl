@@ -402,6 +402,17 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $listing
 
+# base timing
+# the repair below takes every end that misses as one that the change made miss, which holds only if the base
+# met setup and hold at every end.
+set base_slack [open $::env(BASE_BUILD)/reports/final_slack.txt]
+set text [read $base_slack]
+close $base_slack
+if {![regexp {worst slack max (\S+)} $text whole setup] || ![regexp {worst slack min (\S+)} $text whole hold]
+    || $setup < 0 || $hold < 0} {
+    error "eco: the base's final_slack.txt does not show setup and hold met"
+}
+
 # fill goes before the new cells are placed, since the repair after routing may also place cells anywhere.
 # finish.tcl lays it again.
 remove_fillers
@@ -450,7 +461,8 @@ proc distance {instance} {
 }
 
 # legal places for the new cells
-# with every base cell locked, each new cell takes the nearest free sites.
+# with every base cell locked, each new cell takes the nearest free sites. The base stays locked up to the
+# count, since the router and the repair also move cells that are free to move.
 lock_base
 detailed_placement
 
@@ -503,11 +515,11 @@ if {[llength $far]} {
         }
     }
     detailed_placement
+    lock_base
     foreach instance $added {
         $instance setPlacementStatus PLACED
     }
 }
-unlock_base
 check_placement -verbose
 
 # base cells that gave way are wired again
@@ -587,15 +599,6 @@ if {[catch route message]} {
 }
 
 # timing on extracted wires, repaired only where the change broke it
-# the base met setup and hold at every end, so each end that misses now was made to miss by the change.
-set base_slack [open $::env(BASE_BUILD)/reports/final_slack.txt]
-set text [read $base_slack]
-close $base_slack
-if {![regexp {worst slack max (\S+)} $text whole setup] || ![regexp {worst slack min (\S+)} $text whole hold]
-    || $setup < 0 || $hold < 0} {
-    error "eco: the base's final_slack.txt does not show setup and hold met"
-}
-
 proc missed_ends {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set ends {}
@@ -608,10 +611,10 @@ proc missed_ends {} {
     return $ends
 }
 
-# the repair first has the new cells alone: base cells are locked and kept from it. Ends that still miss
-# then free the base cells on their failing paths, in at most two more rounds, and a freed cell may change
-# to no larger cell, so that it needs no room and stays where it is. Cells on clock nets stay held, since
-# the tree is frozen.
+# the repair first has the new cells alone: base cells are kept from it. Ends that still miss then free the
+# base cells on their failing paths, in at most two more rounds, and a freed cell may change to no larger
+# cell, so that it needs no room and stays where it is. Clock nets and the cells that drive them stay held,
+# since the tree is frozen.
 set kept [dict create]
 dict for {instance state} $status {
     if {![physical $instance]} {
@@ -619,7 +622,13 @@ dict for {instance state} $status {
         $instance setDoNotTouch 1
     }
 }
-lock_base
+set clock_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets $net [$net isDoNotTouch]
+        $net setDoNotTouch 1
+    }
+}
 run_hook eco_repair
 set freed [dict create]
 for {set round 1} {$round <= 2} {incr round} {
@@ -649,7 +658,9 @@ reset_opt_config -limit_sizing_area
 dict for {instance touch} $kept {
     $instance setDoNotTouch $touch
 }
-unlock_base
+dict for {net touch} $clock_nets {
+    $net setDoNotTouch $touch
+}
 if {$round > 2} {
     set ends [missed_ends]
     puts "eco $revision: [llength $ends] ends miss after the last repair round"
@@ -659,6 +670,7 @@ if {$round > 2} {
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     route
 }
+unlock_base
 
 # what changed
 set counts [dict create added 0 removed 0 resized 0 moved 0]
