@@ -241,15 +241,17 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     set parser [format {g_engine[%d].u_engine.u_syntax_parser.} $engine]
     set here [format {g_engine\[%d\].u_engine.u_syntax_parser.} $engine]
     set store_here [format {g_engine\[%d\].u_engine.u_neighbor_store.} $engine]
-    set left_absent [[inverted ${store}left_available] getName]
-    set top_absent [[inverted ${store}top_available] getName]
+    # the new gates read the availability and layer flops through buffers of their own, so that the base's
+    # paths from these flops keep their load
+    set left_absent [gate ${here}left_absent BUFx4 [list A [[inverted ${store}left_available] getName]]]
+    set top_absent [gate ${here}top_absent BUFx4 [list A [[inverted ${store}top_available] getName]]]
     foreach bit {1 2 9 10 11 12 13 14 15 16 17 18 19 20} {
         set left_field($bit) [[inverted ${store}snapshot\[$bit\]] getName]
     }
     for {set bit 8} {$bit < 16} {incr bit} {
         set sum($bit) [[inverted ${store}increments\[$bit\]] getName]
     }
-    set layer_inverted [[inverted ${parser}layer] getName]
+    set layer_inverted [gate ${here}layer_inverted BUFx4 [list A [[inverted ${parser}layer] getName]]]
 
     # neighbors of the same layer
     # the top record's layer and mb_type bits are gone from the base, so they come from the registered sums
