@@ -555,8 +555,9 @@ sources. Two revisions are built from the base, each with one change, and each k
      - A neighbor macroblock of the other layer counts as unavailable when context increments are derived.
        The rule applies to the elements decoded after ``mb_layer_flag``, because the macroblock's own layer is
        not known before it.
-     - The neighbors' layer flags are registered beside the context-select logic, the top one from the line
-       buffer word. The engine tiles keep 30% free for the added cells.
+     - The neighbors' layer flags are registered beside the context-select logic, the left one in the
+       snapshot of its record and the top one in the registered sum of both, so the change masks the
+       neighbors where the parser reads them. The engine tiles keep 30% free for the added cells.
    * - eco2
      - When the offset reaches the range after a bin (offset at least range), the engine abandons the
        slice. Its end entries carry the aborted bit and the error bit (tag bit 117) on both queues.

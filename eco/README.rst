@@ -40,6 +40,63 @@ bench still looks at nothing but the ports, so it runs on the netlists unchanged
 eco1
 ----
 
+The RTL change leaves the neighbor store's registers as they are in the base and changes only where the
+parser reads them. A neighbor is kept when it is available and its layer flag equals the parser's ``layer``
+register. The kept pair replaces ``left_available`` and ``top_available`` in the index logic of
+``coded_block_flag`` and masks the bits of the registered increments that each come from one neighbor (the
+conditions of both coded block patterns). The first bins of ``mvd_x`` and ``mvd_y`` take the registered
+increment of the sum when both neighbors are kept, the increment of the one kept neighbor's magnitude alone
+(compared with 3 and 32, as for the sum), or 0. The first context of ``mb_type`` is selected while the layer
+bin is decoded, so the parser forms it for both values of the bin, each from the neighbors of that layer, and
+the bin selects between the two candidates as it does for every element.
+
+Synthesis of the base removed bits 0 to 20 of ``left_record`` and ``top_record``, which the base never
+reads. The change therefore reads the left neighbor's fields from ``snapshot``, which the same advance
+writes with the same bits, and derives the top neighbor's layer flag and ``mb_type`` condition from the
+registered sums of both neighbors once the left neighbor's part is known. The top neighbor's magnitudes
+have no other source, so the change reads ``top_record[20:9]``, and the netlist change must restore those
+flops.
+
+.. list-table:: Registers that eco1 reads
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+     - In the base netlist
+   * - ``left_available``, ``top_available``
+     -
+     - availability of each neighbor
+     - yes
+   * - ``layer`` (parser)
+     -
+     - layer flag of the current macroblock, once decoded
+     - yes
+   * - ``snapshot``
+     - 1, 2, 9 to 20
+     - left neighbor's layer flag, ``mb_type`` condition and clamped magnitudes of ``mvd_x`` and ``mvd_y``
+     - yes
+   * - ``increments``
+     - 15:14, 13:12
+     - sums of both neighbors' layer flags and ``mb_type`` conditions
+     - yes
+   * - ``increments``
+     - 11:10, 9:8
+     - increments of the ``mvd_x`` and ``mvd_y`` sums
+     - yes
+   * - ``increments``
+     - 7:0
+     - coded block pattern conditions, each of one neighbor
+     - yes
+   * - ``top_record``
+     - 9 to 20
+     - top neighbor's clamped magnitudes of ``mvd_x`` and ``mvd_y``
+     - no
+   * - ``top_record``, ``left_record``
+     - 21 to 30
+     - coded block flags at the edge, as in the base
+     - yes
+
 The base streams are encoded with the base contexts. A base case in which a neighbor of the other layer has a
 condition set decodes differently under ``eco1``, so it is encoded again with the contexts of ``eco1``, from
 the same seed and the same syntax elements, in ``eco/eco1/cases`` under the same name. The generator checks
