@@ -137,19 +137,20 @@ set cells {}
 set nets {}
 set reconnect {}
 
-# a new gate of the kit's LVT library drives a new net of its own name on Y
+# a new gate of the kit's LVT library drives the new net `name` on Y. Its own name differs from the net's,
+# because a netlist reader may refuse a cell and a wire of one name.
 proc gate {name master inputs} {
     lappend ::nets $name
-    lappend ::cells [dict create name $name master ${master}_ASAP7_75t_L pins [dict create {*}$inputs Y $name]]
+    lappend ::cells [dict create name ${name}_driver master ${master}_ASAP7_75t_L pins [dict create {*}$inputs Y $name]]
     return $name
 }
 
 # a new flop comes in as the plain twin of its scan flop and joins the clock leaf and chain of its model
-proc flop {name inputs model} {
-    lappend ::nets ${name}_inverted
+proc flop {name output inputs model} {
+    lappend ::nets $output
     lappend ::cells [dict create name $name master DFFHQNx1_ASAP7_75t_L \
-        pins [dict create {*}$inputs QN ${name}_inverted] clock [dict create pin CLK like [$model getName]]]
-    return ${name}_inverted
+        pins [dict create {*}$inputs QN $output] clock [dict create pin CLK like [$model getName]]]
+    return $output
 }
 
 proc move {iterm net} {
@@ -214,7 +215,7 @@ proc split_candidates {readers nets_0 nets_1 cone} {
             }
             dict set pins [[$iterm getMTerm] getName] $net_1
             lappend ::nets $copy
-            lappend ::cells [dict create name $copy master [[$instance getMaster] getName] pins $pins]
+            lappend ::cells [dict create name ${copy}_driver master [[$instance getMaster] getName] pins $pins]
             foreach load $loads_1 {
                 move $load $copy
             }
@@ -316,7 +317,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         set name [format {g_engine\[%d\].u_engine.u_neighbor_store.top_record\[%d\]$_DFFE_PP_} $engine $bit]
         set loaded [gate ${store_here}top_record_${bit}_loaded_inverted OA22x2 [list A1 $line_select A2 $bottom B1 $bottom_select B2 $line]]
         set next ${store_here}top_record_${bit}_next
-        set top_field($bit) [flop $name [list D $next] $model]
+        set top_field($bit) [flop $name ${store_here}top_record_${bit}_inverted [list D $next] $model]
         gate $next OAI22x1 [list A1 $hold A2 $loaded B1 $enable B2 $top_field($bit)]
     }
 
