@@ -1,44 +1,48 @@
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 59d3ce6..8444fb5 100644
+index 59d3ce6..b72afac 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -206,6 +206,7 @@ module engine (
+@@ -206,6 +206,8 @@ module engine (
    logic        top_available;
    logic [30:0] left_record;
    logic [30:0] top_record;
 +  logic [20:0] left_fields;
++  logic [3:0]  top_mvd_increments;
    logic [15:0] increments;
    logic [1:0]  next_skip_increment;
    logic [1:0]  next_layer_increment;
-@@ -237,6 +238,7 @@ module engine (
+@@ -237,6 +239,8 @@ module engine (
      .top_available(top_available),
      .left_record(left_record),
      .top_record(top_record),
 +    .left_fields(left_fields),
++    .top_mvd_increments(top_mvd_increments),
      .increments(increments),
      .next_skip_increment(next_skip_increment),
      .next_layer_increment(next_layer_increment),
-@@ -279,6 +281,7 @@ module engine (
+@@ -279,6 +283,8 @@ module engine (
      .top_available(top_available),
      .left_record(left_record),
      .top_record(top_record),
 +    .left_fields(left_fields),
++    .top_mvd_increments(top_mvd_increments),
      .increments(increments),
      .next_skip_increment(next_skip_increment),
      .next_layer_increment(next_layer_increment),
 diff --git a/rtl/neighbor_store.sv b/rtl/neighbor_store.sv
-index 45ad911..8b8e52f 100644
+index 45ad911..5fdea67 100644
 --- a/rtl/neighbor_store.sv
 +++ b/rtl/neighbor_store.sv
-@@ -16,6 +16,7 @@ module neighbor_store (
+@@ -16,6 +16,8 @@ module neighbor_store (
    output logic        top_available,
    output logic [30:0] left_record,
    output logic [30:0] top_record,
 +  output logic [20:0] left_fields,
++  output logic [3:0]  top_mvd_increments,
    output logic [15:0] increments,
    output logic [1:0]  next_skip_increment,
    output logic [1:0]  next_layer_increment,
-@@ -124,6 +125,10 @@ module neighbor_store (
+@@ -124,6 +126,10 @@ module neighbor_store (
      next_left && record_right[8:7] == 2'd2
    };
  
@@ -49,19 +53,31 @@ index 45ad911..8b8e52f 100644
    // the word of the column after the next is read a cycle after each advance and the finished
    // macroblock is written a cycle later, and with one or two columns the word read is the one
    // about to be written, so it comes from the snapshot
+@@ -168,6 +174,10 @@ module neighbor_store (
+       left_record <= record_right;
+       top_record <= next_top_record;
+       increments <= next_increments;
++      // the top record's motion vector fields are removed in synthesis too, and no other register
++      // holds them once the next column is read, so the top neighbor's own increments are kept
++      top_mvd_increments <= {mvd_increment(next_top_ok ? {1'b0, next_top_record[14:9]} : 7'd0),
++                             mvd_increment(next_top_ok ? {1'b0, next_top_record[20:15]} : 7'd0)};
+       snapshot <= record_bottom;
+       write_column <= column;
+       read_column <= column_after;
 diff --git a/rtl/syntax_parser.sv b/rtl/syntax_parser.sv
-index c72374d..48cfd23 100644
+index c72374d..332347c 100644
 --- a/rtl/syntax_parser.sv
 +++ b/rtl/syntax_parser.sv
-@@ -16,6 +16,7 @@ module syntax_parser (
+@@ -16,6 +16,8 @@ module syntax_parser (
    input  logic         top_available,
    input  logic [30:0]  left_record,
    input  logic [30:0]  top_record,
 +  input  logic [20:0]  left_fields,
++  input  logic [3:0]   top_mvd_increments,
    input  logic [15:0]  increments,
    input  logic [1:0]   next_skip_increment,
    input  logic [1:0]   next_layer_increment,
-@@ -213,6 +214,8 @@ module syntax_parser (
+@@ -213,6 +215,8 @@ module syntax_parser (
    // increments from the neighbors
    logic [1:0] layer_increment;
    logic [1:0] type_increment;
@@ -70,7 +86,7 @@ index c72374d..48cfd23 100644
    logic [1:0] mvd_increment [2];
    logic       luma_left0;
    logic       luma_left2;
-@@ -221,12 +224,55 @@ module syntax_parser (
+@@ -221,12 +225,55 @@ module syntax_parser (
    logic [1:0] chroma_increment0;
    logic [1:0] chroma_increment1;
  
@@ -116,7 +132,7 @@ index c72374d..48cfd23 100644
 +      case ({top_kept, left_kept})
 +        2'b11: mvd_increment[c] = sum_increment[c];
 +        2'b01: mvd_increment[c] = magnitude_increment(left_fields[9 + 6 * c +: 6]);
-+        2'b10: mvd_increment[c] = magnitude_increment(top_record[9 + 6 * c +: 6]);
++        2'b10: mvd_increment[c] = top_mvd_increments[2 - 2 * c +: 2];
 +        default: mvd_increment[c] = 2'd0;
 +      endcase
 +    end
@@ -129,7 +145,7 @@ index c72374d..48cfd23 100644
    logic [7:0] first_mvd_y;
    logic [7:0] first_luma;
    logic [7:0] first_chroma;
-@@ -238,7 +284,8 @@ module syntax_parser (
+@@ -238,7 +285,8 @@ module syntax_parser (
    logic [2:0] equal_increment;
  
    assign type_base = slice_p ? 8'd16 : 8'd8;
@@ -139,7 +155,7 @@ index c72374d..48cfd23 100644
    assign first_mvd_y = 8'd32 + {6'd0, mvd_increment[1]};
    assign first_luma = 8'd40 + {6'd0, luma_left0} + {5'd0, luma_top0, 1'b0};
    assign first_chroma = 8'd44 + {6'd0, chroma_increment0};
-@@ -286,7 +333,7 @@ module syntax_parser (
+@@ -286,7 +334,7 @@ module syntax_parser (
            else begin
              next_element[v] = E_MBTYPE;
              next_count[v] = 6'd0;
@@ -148,7 +164,7 @@ index c72374d..48cfd23 100644
              next_bank[v] = 1'(v);
            end
          end
-@@ -660,13 +707,13 @@ module syntax_parser (
+@@ -660,13 +708,13 @@ module syntax_parser (
        flag_block = next_block;
    end
  
