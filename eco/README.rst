@@ -54,8 +54,9 @@ Synthesis of the base removed bits 0 to 20 of ``left_record`` and ``top_record``
 reads. The change therefore reads the left neighbor's fields from ``snapshot``, which the same advance
 writes with the same bits, and derives the top neighbor's layer flag and ``mb_type`` condition from the
 registered sums of both neighbors once the left neighbor's part is known. The top neighbor's magnitudes
-have no other source, so the change reads ``top_record[20:9]``, and the netlist change must restore those
-flops.
+have no other source once the next column's word is read, so the neighbor store gains one register,
+``top_mvd_increments`` (4 bits), which each advance loads with the increments of the top neighbor's
+magnitudes alone. It is the only new register of the change.
 
 .. list-table:: Registers that eco1 reads
    :header-rows: 1
@@ -88,10 +89,10 @@ flops.
      - 7:0
      - coded block pattern conditions, each of one neighbor
      - yes
-   * - ``top_record``
-     - 9 to 20
-     - top neighbor's clamped magnitudes of ``mvd_x`` and ``mvd_y``
-     - no
+   * - ``top_mvd_increments`` (new)
+     - 3:2, 1:0
+     - increments of the top neighbor's ``mvd_x`` and ``mvd_y`` magnitudes alone
+     - added by the change
    * - ``top_record``, ``left_record``
      - 21 to 30
      - coded block flags at the edge, as in the base
