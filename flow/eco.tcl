@@ -37,7 +37,8 @@ global_route -start_incremental
 source flow/eco_apply.tcl
 
 # placement targets
-# a new cell that drives base pins goes to the mean place of those loads. Any other new cell takes the mean of
+# a new cell that drives base pins goes to the mean place of those loads, each counted twice, and of its base
+# drivers. Loads alone left a weak base driver with a long wire in eco1. Any other new cell takes the mean of
 # the base cells that drive it and of the new cells on its nets, in rounds. Nets of more than 32 pins (resets,
 # enables) would pull everything to the middle and are left out.
 set loads [dict create]
@@ -96,7 +97,11 @@ set places [dict create]
 set followers {}
 foreach instance $added {
     if {[dict exists $loads $instance]} {
-        dict set places $instance [mean [dict get $loads $instance]]
+        set points [concat [dict get $loads $instance] [dict get $loads $instance]]
+        if {[dict exists $drivers $instance]} {
+            lappend points {*}[dict get $drivers $instance]
+        }
+        dict set places $instance [mean $points]
     } elseif {[dict exists $drivers $instance]} {
         dict set places $instance [mean [dict get $drivers $instance]]
         lappend followers $instance
