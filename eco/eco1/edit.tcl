@@ -122,14 +122,18 @@ proc read_as {readers value} {
     return 0
 }
 
-# the register's value as a net: the output of an inverter already on its QN, or of a new one
-proc value_of {name cell} {
-    foreach iterm [input_pins [inverted $name]] {
+# the complement of a net: the output of an inverter already on it, or of a new one
+proc complement {net cell} {
+    set found [$::block findNet $net]
+    if {$found eq "NULL"} {
+        return [gate $cell INVx2 [list A $net]]
+    }
+    foreach iterm [input_pins $found] {
         if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
             return [[output_net [$iterm getInst]] getName]
         }
     }
-    return [gate $cell INVx1 [list A [[inverted $name] getName]]]
+    return [gate $cell INVx2 [list A $net]]
 }
 
 # the patch
@@ -225,14 +229,14 @@ proc split_candidates {readers nets_0 nets_1 cone} {
 }
 
 # the 6-bit increment of a motion vector magnitude, from the complements of its bits: 0 below 3, 1 up to 32
-# and 2 above. Gives the high bit inverted and the low bit as it is.
-proc magnitude_increment {name bits} {
+# and 2 above. Gives the high bit inverted, and the low bit as it is or inverted.
+proc magnitude_increment {name bits low_master} {
     lassign $bits b0 b1 b2 b3 b4 b5
     set low_zero [gate ${name}_low_zero AND5x1 [list A $b0 B $b1 C $b2 D $b3 E $b4]]
     set high [gate ${name}_high_inverted OR2x2 [list A $b5 B $low_zero]]
     set upper_zero [gate ${name}_upper_zero AND4x1 [list A $b2 B $b3 C $b4 D $b5]]
     set three_or_more [gate ${name}_three_or_more OAI21x1 [list A1 $b0 A2 $b1 B $upper_zero]]
-    set low [gate ${name}_low AND2x2 [list A $three_or_more B $high]]
+    set low [gate ${name}_low $low_master [list A $three_or_more B $high]]
     return [list $high $low]
 }
 
@@ -242,123 +246,190 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     set parser [format {g_engine[%d].u_engine.u_syntax_parser.} $engine]
     set here [format {g_engine\[%d\].u_engine.u_syntax_parser.} $engine]
     set store_here [format {g_engine\[%d\].u_engine.u_neighbor_store.} $engine]
-    # the new gates read the availability and layer flops through buffers of their own, so that the base's
-    # paths from these flops keep their load
-    set left_absent [gate ${here}left_absent BUFx4 [list A [[inverted ${store}left_available] getName]]]
-    set top_absent [gate ${here}top_absent BUFx4 [list A [[inverted ${store}top_available] getName]]]
+
+    # flop outputs, each the complement of its register
+    set left_absent [[inverted ${store}left_available] getName]
+    set top_absent [[inverted ${store}top_available] getName]
     foreach bit {1 2 9 10 11 12 13 14 15 16 17 18 19 20} {
         set left_field($bit) [[inverted ${store}snapshot\[$bit\]] getName]
     }
-    for {set bit 8} {$bit < 16} {incr bit} {
+    for {set bit 0} {$bit < 16} {incr bit} {
         set sum($bit) [[inverted ${store}increments\[$bit\]] getName]
     }
-    set layer_inverted [gate ${here}layer_inverted BUFx4 [list A [[inverted ${parser}layer] getName]]]
+    set left_present [complement $left_absent ${here}left_present]
+    set top_present [complement $top_absent ${here}top_present]
+    set left_type_bit [complement $left_field(2) ${here}left_type_bit]
+    set layer_high [complement $sum(15) ${here}layer_increment_high]
+    set layer_low [complement $sum(14) ${here}layer_increment_low]
 
-    # neighbors of the same layer
-    # the top record's layer and mb_type bits are gone from the base, so they come from the registered sums
-    # once the left neighbor's part is known. Each neighbor is compared with the layer by one XOR, since the
-    # increments feed the context select of the same cycle and every level counts there.
-    set left_layer [gate ${here}left_layer NOR2x1 [list A $left_absent B $left_field(1)]]
-    set left_type [gate ${here}left_type NOR2x1 [list A $left_absent B $left_field(2)]]
-    set top_layer [gate ${here}top_layer OAI21x1 [list A1 $sum(14) A2 $left_layer B $sum(15)]]
-    set top_layer_inverted [gate ${here}top_layer_inverted OA21x2 [list A1 $sum(14) A2 $left_layer B $sum(15)]]
-    set top_type_inverted [gate ${here}top_type_inverted OA21x2 [list A1 $sum(12) A2 $left_type B $sum(13)]]
-    set left_other [gate ${here}left_other_layer XOR2x1 [list A $left_field(1) B $layer_inverted]]
-    set top_other [gate ${here}top_other_layer XNOR2x1 [list A $top_layer B $layer_inverted]]
-    set left_kept [gate ${here}left_kept NOR2x1 [list A $left_absent B $left_other]]
-    set left_dropped [gate ${here}left_dropped OR2x2 [list A $left_absent B $left_other]]
-    set top_kept [gate ${here}top_kept AOI21x1 [list A1 $layer_inverted A2 $top_absent B $top_other]]
-    set top_dropped [gate ${here}top_dropped AO21x1 [list A1 $layer_inverted A2 $top_absent B $top_other]]
+    # the layer is the last select of every result, through buffers of its own so that the layer flop keeps
+    # its base load
+    set layer_inverted [[inverted ${parser}layer] getName]
+    set layer [gate ${here}layer_buffered INVx4 [list A $layer_inverted]]
+    set other [gate ${here}layer_other BUFx4 [list A $layer_inverted]]
+
+    # neighbors that match each value of the layer
+    # the top record's layer is gone from the base, so it comes from the registered layer sum once the left
+    # neighbor's part is known: top layer = sum[1] | sum[0] & !left layer
+    set left_1 [gate ${here}left_match_1 NOR2x2 [list A $left_absent B $left_field(1)]]
+    set left_0 [gate ${here}left_match_0 AND2x2 [list A $left_present B $left_field(1)]]
+    set left_1_inverted [gate ${here}left_match_1_inverted OR2x2 [list A $left_absent B $left_field(1)]]
+    set left_0_inverted [gate ${here}left_match_0_inverted NAND2x2 [list A $left_present B $left_field(1)]]
+    set top_1 [gate ${here}top_match_1 AO221x2 [list A1 $layer_low A2 $left_absent B1 $layer_low B2 $left_field(1) C $layer_high]]
+    set top_1_inverted [gate ${here}top_match_1_inverted OA21x2 [list A1 $sum(14) A2 $left_1 B $sum(15)]]
+    set top_0 [gate ${here}top_match_0 NOR2x2 [list A $top_absent B $top_1]]
+    set top_0_inverted [gate ${here}top_match_0_inverted OR2x2 [list A $top_absent B $top_1]]
 
     # availability of the coded block flag contexts
+    set left_kept [gate ${here}left_kept AO22x2 [list A1 $layer A2 $left_1 B1 $other B2 $left_0]]
+    set left_dropped [gate ${here}left_dropped AO22x2 [list A1 $layer A2 $left_1_inverted B1 $other B2 $left_0_inverted]]
+    set top_kept [gate ${here}top_kept AO22x2 [list A1 $layer A2 $top_1 B1 $other B2 $top_0]]
+    set top_dropped [gate ${here}top_dropped AO22x2 [list A1 $layer A2 $top_1_inverted B1 $other B2 $top_0_inverted]]
     redirect [readers ${store}left_available] $left_kept $left_dropped
     redirect [readers ${store}top_available] $top_kept $top_dropped
 
-    # per-neighbor bits of the increments
+    # per-neighbor bits of the increments, each one gate from the match and layer nets
     foreach {bit side label} {7 left luma_left0 6 left luma_left2 5 top luma_top0 4 top luma_top1
                               3 top chroma_increment0_top 2 left chroma_increment0_left
                               1 top chroma_increment1_top 0 left chroma_increment1_left} {
-        set flag [[inverted ${store}increments\[$bit\]] getName]
-        if {$side eq "left"} {
-            set masters {NOR3x1 OR3x1}
-            set inputs [list A $flag B $left_absent C $left_other]
-        } else {
-            set masters {AOI211x1 AO211x2}
-            set inputs [list A1 $layer_inverted A2 $top_absent B $flag C $top_other]
-        }
         set readers [readers ${store}increments\[$bit\]]
         set true ""
         set false ""
         if {[read_as $readers 1]} {
-            set true [gate ${here}$label [lindex $masters 0] $inputs]
+            set flag [complement $sum($bit) ${here}${label}_flag]
+            set true [gate ${here}$label AO33x2 [list A1 $flag A2 [set ${side}_1] A3 $layer \
+                B1 $flag B2 [set ${side}_0] B3 $other]]
         }
         if {[read_as $readers 0]} {
-            set false [gate ${here}${label}_inverted [lindex $masters 1] $inputs]
+            set false [gate ${here}${label}_inverted OA33x2 [list A1 $sum($bit) A2 [set ${side}_1_inverted] A3 $other \
+                B1 $sum($bit) B2 [set ${side}_0_inverted] B3 $layer]]
         }
         redirect $readers $true $false
     }
 
-    # magnitudes of the top neighbor
-    # synthesis removed top_record[20:9], which the top-only increment reads, so those flops come back with the
-    # enable and the line-or-bottom select of top_record[21]
+    # top neighbor's own mvd increments
+    # the terms next_top_ok ? next_top_record : 0 are the adder's top operand, each one AO or OAI cell that
+    # reads the line word's flop and the two shared selects. The new flops load with the enable of
+    # top_record[21], whose hold mux is an AO32, and join its clock leaf, as the register loads on advance alone.
+    set selects [dict create]
+    foreach bit {9 10 11 12 13 14 15 16 17 18 19 20} {
+        set line [[inverted ${store}next_top\[$bit\]] getName]
+        set found ""
+        set queue [list $line]
+        while {[llength $queue] && $found eq ""} {
+            set queue [lassign $queue net]
+            foreach iterm [input_pins [$block findNet $net]] {
+                set instance [$iterm getInst]
+                set master [[$instance getMaster] getName]
+                if {[regexp {^(OA22|OAI22)x} $master]} {
+                    lappend candidates($engine,$bit) [list $instance [[$iterm getMTerm] getName]]
+                    foreach pin {A1 A2 B1 B2} {
+                        if {$pin ne [[$iterm getMTerm] getName]} {
+                            dict incr selects [[[$instance findITerm $pin] getNet] getName]
+                        }
+                    }
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lappend queue [[output_net $instance] getName]
+                }
+            }
+        }
+    }
+    set shared [lrange [lsort -stride 2 -index 1 -integer -decreasing $selects] 0 3]
+    set select_nets [list [lindex $shared 0] [lindex $shared 2]]
+    if {[lindex $shared 1] != 12 || [lindex $shared 3] != 12} {
+        error "eco1: the top operand's selects of engine $engine are not shared by all twelve bits"
+    }
+    foreach bit {9 10 11 12 13 14 15 16 17 18 19 20} {
+        set term ""
+        foreach candidate $candidates($engine,$bit) {
+            lassign $candidate instance pin
+            set pins {}
+            foreach other_pin {A1 A2 B1 B2} {
+                lappend pins [[[$instance findITerm $other_pin] getNet] getName]
+            }
+            if {[lindex $select_nets 0] in $pins && [lindex $select_nets 1] in $pins} {
+                set term [[output_net $instance] getName]
+                # an OA22 of the complements gives the complement of the term, an OAI22 the term
+                if {[string match OAI22* [[$instance getMaster] getName]]} {
+                    set term [complement $term ${store_here}top_term_${bit}_inverted]
+                }
+            }
+        }
+        if {$term eq ""} {
+            error "eco1: no adder term for next_top\[$bit\] in engine $engine"
+        }
+        set top_term($bit) $term
+    }
     set model [register ${store}top_record\[21\]]
     set enable_mux [driver [[$model findITerm D] getNet]]
-    set data_mux [driver [[$enable_mux findITerm A1] getNet]]
-    if {![string match AO32* [[$enable_mux getMaster] getName]] || ![string match AO32* [[$data_mux getMaster] getName]]} {
-        error "eco1: top_record\[21\] is not loaded through two AO32 cells"
+    if {![string match AO32* [[$enable_mux getMaster] getName]]} {
+        error "eco1: top_record\[21\] is not loaded through an AO32"
     }
     set enable [[[$enable_mux findITerm A2] getNet] getName]
     set hold [[[$enable_mux findITerm B2] getNet] getName]
-    set bottom_select [[[$data_mux findITerm A1] getNet] getName]
-    set line_select [[[$data_mux findITerm B2] getNet] getName]
-    for {set bit 9} {$bit < 21} {incr bit} {
-        set bottom [[inverted [format {%smvd_%s_clamped[%d]} $parser [expr {$bit < 15 ? "x" : "y"}] [expr {($bit - 9) % 6}]]] getName]
-        set line [[inverted ${store}next_top\[$bit\]] getName]
-        set name [format {g_engine\[%d\].u_engine.u_neighbor_store.top_record\[%d\]$_DFFE_PP_} $engine $bit]
-        set loaded [gate ${store_here}top_record_${bit}_loaded_inverted OA22x2 [list A1 $line_select A2 $bottom B1 $bottom_select B2 $line]]
-        set next ${store_here}top_record_${bit}_next
-        set top_field($bit) [flop $name ${store_here}top_record_${bit}_inverted [list D $next] $model]
-        gate $next OAI22x1 [list A1 $hold A2 $loaded B1 $enable B2 $top_field($bit)]
+    foreach component {0 1} first {9 15} high_index {3 1} low_index {2 0} {
+        set bits {}
+        for {set bit $first} {$bit < $first + 6} {incr bit} {
+            lappend bits $top_term($bit)
+        }
+        lassign [magnitude_increment ${store_here}top_mvd_$component $bits NAND2x2] high low
+        foreach index [list $high_index $low_index] value [list $high $low] {
+            set name [format {g_engine\[%d\].u_engine.u_neighbor_store.top_mvd_increments\[%d\]$_DFFE_PP_} $engine $index]
+            set next ${store_here}top_mvd_increments_${index}_next
+            set top_mvd($index) [flop $name ${store_here}top_mvd_increments_${index}_inverted [list D $next] $model]
+            gate $next OAI22x1 [list A1 $hold A2 $value B1 $enable B2 $top_mvd($index)]
+        }
     }
 
     # motion vector increments
-    # the registered sum when both neighbors are kept, the left or top magnitude alone, or zero, selected last
-    # by the top neighbor. The high bits are read inverted and the low bits as they are.
-    foreach component {0 1} high_bit {11 9} low_bit {10 8} first {9 15} {
+    # each bit is one AO222 of the registered sum, the left and the top increments, whose selects take the
+    # layer first: both kept (sum), the left alone, the top alone. The high bit is formed inverted, where the
+    # case of no kept neighbor gives 1 through the top's term.
+    set any_layer [gate ${here}layer_increment_nonzero NAND2x2 [list A $sum(15) B $sum(14)]]
+    set both_1 [gate ${here}select_sum_1 NOR3x1 [list A $left_absent B $left_field(1) C $sum(15)]]
+    set left_only_1 [gate ${here}select_left_1 NOR3x1 [list A $left_absent B $left_field(1) C $layer_high]]
+    set top_only_1 [gate ${here}select_top_1 OA21x2 [list A1 $left_absent A2 $left_field(1) B $any_layer]]
+    set both_0 [gate ${here}select_sum_0 AND5x2 [list A $left_present B $left_field(1) C $top_present D $sum(15) E $sum(14)]]
+    set left_only_0 [gate ${here}select_left_0 OA31x2 [list A1 $top_absent A2 $layer_high A3 $layer_low B1 $left_0]]
+    set top_only_0 [gate ${here}select_top_0 AND2x2 [list A $left_0_inverted B $top_0]]
+    set select_sum [gate ${here}select_sum AO22x2 [list A1 $layer A2 $both_1 B1 $other B2 $both_0]]
+    set select_left [gate ${here}select_left AO22x2 [list A1 $layer A2 $left_only_1 B1 $other B2 $left_only_0]]
+    set select_top [gate ${here}select_top AO22x2 [list A1 $layer A2 $top_only_1 B1 $other B2 $top_only_0]]
+    set select_rest [gate ${here}select_rest NOR2x2 [list A $select_sum B $select_left]]
+    set select_none [gate ${here}select_none NOR3x1 [list A $select_sum B $select_left C $select_top]]
+    foreach component {0 1} high_bit {11 9} low_bit {10 8} first {9 15} high_index {3 1} low_index {2 0} {
         set left_bits {}
-        set top_bits {}
         for {set bit $first} {$bit < $first + 6} {incr bit} {
             lappend left_bits $left_field($bit)
-            lappend top_bits $top_field($bit)
         }
-        lassign [magnitude_increment ${here}left_mvd_$component $left_bits] left_high left_low
-        lassign [magnitude_increment ${here}top_mvd_$component $top_bits] top_high top_low
+        lassign [magnitude_increment ${here}left_mvd_$component $left_bits AND2x2] left_high left_low
         set name ${here}mvd_increment_${component}
-        set sum_low [value_of ${store}increments\[$low_bit\] ${name}_sum_low]
-        set top_kept_low [gate ${name}_low_top_kept AO22x1 [list A1 $left_kept A2 $sum_low B1 $left_dropped B2 $top_low]]
-        set top_dropped_low [gate ${name}_low_top_dropped AND2x2 [list A $left_kept B $left_low]]
-        set low [gate ${name}_low AO22x1 [list A1 $top_kept A2 $top_kept_low B1 $top_dropped B2 $top_dropped_low]]
-        set top_kept_high [gate ${name}_high_top_kept_inverted AO22x1 [list A1 $left_kept A2 $sum($high_bit) B1 $left_dropped B2 $top_high]]
-        set top_dropped_high [gate ${name}_high_top_dropped_inverted OR2x2 [list A $left_dropped B $left_high]]
-        set high [gate ${name}_high_inverted AO22x1 [list A1 $top_kept A2 $top_kept_high B1 $top_dropped B2 $top_dropped_high]]
-        foreach bit [list $high_bit $low_bit] {
-            foreach reader [readers ${store}increments\[$bit\]] {
-                lassign $reader iterm value
-                if {$value != ($bit == $low_bit)} {
-                    error "eco1: increments\[$bit\] read in the polarity that the edit does not make"
-                }
-                move $iterm [expr {$value ? $low : $high}]
+        set top_high [gate ${name}_top_high_inverted OR2x2 [list A $top_mvd($high_index) B $select_none]]
+        set top_low [complement $top_mvd($low_index) ${name}_top_low]
+        set sum_low [complement $sum($low_bit) ${name}_sum_low]
+        set high [gate ${name}_high_inverted AO222x2 [list A1 $select_sum A2 $sum($high_bit) B1 $select_left B2 $left_high \
+            C1 $select_rest C2 $top_high]]
+        set low [gate ${name}_low AO222x2 [list A1 $select_sum A2 $sum_low B1 $select_left B2 $left_low \
+            C1 $select_top C2 $top_low]]
+        foreach bit [list $high_bit $low_bit] value [list $high $low] polarity {0 1} {
+            set readers [readers ${store}increments\[$bit\]]
+            set outputs [list "" ""]
+            lset outputs $polarity $value
+            if {[read_as $readers [expr {!$polarity}]]} {
+                lset outputs [expr {!$polarity}] [gate ${value}_other INVx2 [list A $value]]
             }
+            redirect $readers [lindex $outputs 1] [lindex $outputs 0]
         }
     }
 
     # mb_type's first context for each value of the layer bin
     # the two candidates' index logic shares cells in the base. Candidate 0's is the one that the mvd_x
     # increment also reaches within two cells, since only candidate 0 leads to mvd_x.
-    set type_left_1 [gate ${here}type_left_1 NOR3x1 [list A $left_absent B $left_field(1) C $left_field(2)]]
-    set type_left_0 [gate ${here}type_left_0 XOR2x1 [list A $left_type B $type_left_1]]
-    set type_top_1 [gate ${here}type_top_1 NOR2x1 [list A $top_layer_inverted B $top_type_inverted]]
-    set type_top_0 [gate ${here}type_top_0 NOR3x1 [list A $top_absent B $top_layer C $top_type_inverted]]
+    set type_left_1 [gate ${here}type_left_1 NOR2x1 [list A $left_1_inverted B $left_field(2)]]
+    set type_left_0 [gate ${here}type_left_0 NOR2x1 [list A $left_0_inverted B $left_field(2)]]
+    set top_type_inverted [gate ${here}top_type_inverted OA221x2 [list A1 $sum(12) A2 $left_present B1 $sum(12) B2 $left_type_bit C $sum(13)]]
+    set type_top_1 [gate ${here}type_top_1 NOR2x1 [list A $top_1_inverted B $top_type_inverted]]
+    set type_top_0 [gate ${here}type_top_0 NOR2x1 [list A $top_0_inverted B $top_type_inverted]]
     set mvd_x {}
     foreach bit {10 11} {
         foreach reader [readers ${store}increments\[$bit\]] {
@@ -366,7 +437,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         }
     }
     set candidate_0 [downstream $mvd_x 2]
-    foreach bit {12 13} kind {low high} true_master {XOR2x1 AND2x2} false_master {XNOR2x1 NAND2x2} {
+    foreach bit {12 13} kind {low high} true_master {XOR2x2 AND2x2} false_master {XNOR2x2 NAND2x2} {
         set readers [readers ${store}increments\[$bit\]]
         foreach value {0 1} {
             set nets_$value {"" ""}
