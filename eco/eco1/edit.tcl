@@ -265,20 +265,20 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     # the layer is the last select of every result, through buffers of its own so that the layer flop keeps
     # its base load
     set layer_inverted [[inverted ${parser}layer] getName]
-    set layer [gate ${here}layer_buffered INVx4 [list A $layer_inverted]]
-    set other [gate ${here}layer_other BUFx4 [list A $layer_inverted]]
+    set layer [gate ${here}layer_buffered INVx8 [list A $layer_inverted]]
+    set other [gate ${here}layer_other BUFx8 [list A $layer_inverted]]
 
     # neighbors that match each value of the layer
     # the top record's layer is gone from the base, so it comes from the registered layer sum once the left
     # neighbor's part is known: top layer = sum[1] | sum[0] & !left layer
     set left_1 [gate ${here}left_match_1 NOR2x2 [list A $left_absent B $left_field(1)]]
-    set left_0 [gate ${here}left_match_0 AND2x2 [list A $left_present B $left_field(1)]]
-    set left_1_inverted [gate ${here}left_match_1_inverted OR2x2 [list A $left_absent B $left_field(1)]]
+    set left_0 [gate ${here}left_match_0 AND2x4 [list A $left_present B $left_field(1)]]
+    set left_1_inverted [gate ${here}left_match_1_inverted OR2x4 [list A $left_absent B $left_field(1)]]
     set left_0_inverted [gate ${here}left_match_0_inverted NAND2x2 [list A $left_present B $left_field(1)]]
-    set top_1 [gate ${here}top_match_1 AO221x2 [list A1 $layer_low A2 $left_absent B1 $layer_low B2 $left_field(1) C $layer_high]]
+    set top_1 [gate ${here}top_match_1 AO21x2 [list A1 $layer_low A2 $left_1_inverted B $layer_high]]
     set top_1_inverted [gate ${here}top_match_1_inverted OA21x2 [list A1 $sum(14) A2 $left_1 B $sum(15)]]
-    set top_0 [gate ${here}top_match_0 NOR2x2 [list A $top_absent B $top_1]]
-    set top_0_inverted [gate ${here}top_match_0_inverted OR2x2 [list A $top_absent B $top_1]]
+    set top_0 [gate ${here}top_match_0 OA211x2 [list A1 $sum(14) A2 $left_1 B $sum(15) C $top_present]]
+    set top_0_inverted [gate ${here}top_match_0_inverted AO211x2 [list A1 $layer_low A2 $left_1_inverted B $top_absent C $layer_high]]
 
     # availability of the coded block flag contexts
     set left_kept [gate ${here}left_kept AO22x2 [list A1 $layer A2 $left_1 B1 $other B2 $left_0]]
@@ -322,7 +322,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
                 set instance [$iterm getInst]
                 set master [[$instance getMaster] getName]
                 if {[regexp {^(OA22|OAI22)x} $master]} {
-                    lappend candidates($engine,$bit) [list $instance [[$iterm getMTerm] getName]]
+                    lappend operand_cells($engine,$bit) [list $instance [[$iterm getMTerm] getName]]
                     foreach pin {A1 A2 B1 B2} {
                         if {$pin ne [[$iterm getMTerm] getName]} {
                             dict incr selects [[[$instance findITerm $pin] getNet] getName]
@@ -341,7 +341,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     }
     foreach bit {9 10 11 12 13 14 15 16 17 18 19 20} {
         set term ""
-        foreach candidate $candidates($engine,$bit) {
+        foreach candidate $operand_cells($engine,$bit) {
             lassign $candidate instance pin
             set pins {}
             foreach other_pin {A1 A2 B1 B2} {
@@ -382,43 +382,41 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     }
 
     # motion vector increments
-    # each bit is one AO222 of the registered sum, the left and the top increments, whose selects take the
-    # layer first: both kept (sum), the left alone, the top alone. The high bit is formed inverted, where the
-    # case of no kept neighbor gives 1 through the top's term.
+    # for each value of the layer, one AO222 of the registered sum, the left and the top increments, selected by
+    # the neighbors that match it: both (sum), the left alone, the top alone. The layer picks one last.
     set any_layer [gate ${here}layer_increment_nonzero NAND2x2 [list A $sum(15) B $sum(14)]]
-    set both_1 [gate ${here}select_sum_1 NOR3x1 [list A $left_absent B $left_field(1) C $sum(15)]]
-    set left_only_1 [gate ${here}select_left_1 NOR3x1 [list A $left_absent B $left_field(1) C $layer_high]]
-    set top_only_1 [gate ${here}select_top_1 OA21x2 [list A1 $left_absent A2 $left_field(1) B $any_layer]]
-    set both_0 [gate ${here}select_sum_0 AND5x2 [list A $left_present B $left_field(1) C $top_present D $sum(15) E $sum(14)]]
-    set left_only_0 [gate ${here}select_left_0 OA31x2 [list A1 $top_absent A2 $layer_high A3 $layer_low B1 $left_0]]
+    set both_1 [gate ${here}select_sum_1 NOR2x2 [list A $left_1_inverted B $sum(15)]]
+    set left_only_1 [gate ${here}select_left_1 NOR2x2 [list A $left_1_inverted B $layer_high]]
+    set top_only_1 [gate ${here}select_top_1 AND2x2 [list A $left_1_inverted B $any_layer]]
+    set both_0 [gate ${here}select_sum_0 AND4x2 [list A $left_0 B $top_present C $sum(15) D $sum(14)]]
+    set left_only_0 [gate ${here}select_left_0 OA21x2 [list A1 $top_absent A2 $any_layer B $left_0]]
     set top_only_0 [gate ${here}select_top_0 AND2x2 [list A $left_0_inverted B $top_0]]
-    set select_sum [gate ${here}select_sum AO22x2 [list A1 $layer A2 $both_1 B1 $other B2 $both_0]]
-    set select_left [gate ${here}select_left AO22x2 [list A1 $layer A2 $left_only_1 B1 $other B2 $left_only_0]]
-    set select_top [gate ${here}select_top AO22x2 [list A1 $layer A2 $top_only_1 B1 $other B2 $top_only_0]]
-    set select_rest [gate ${here}select_rest NOR2x2 [list A $select_sum B $select_left]]
-    set select_none [gate ${here}select_none NOR3x1 [list A $select_sum B $select_left C $select_top]]
     foreach component {0 1} high_bit {11 9} low_bit {10 8} first {9 15} high_index {3 1} low_index {2 0} {
         set left_bits {}
         for {set bit $first} {$bit < $first + 6} {incr bit} {
             lappend left_bits $left_field($bit)
         }
-        lassign [magnitude_increment ${here}left_mvd_$component $left_bits AND2x2] left_high left_low
+        lassign [magnitude_increment ${here}left_mvd_$component $left_bits AND2x2] left_high_inverted left_low
         set name ${here}mvd_increment_${component}
-        set top_high [gate ${name}_top_high_inverted OR2x2 [list A $top_mvd($high_index) B $select_none]]
-        set top_low [complement $top_mvd($low_index) ${name}_top_low]
-        set sum_low [complement $sum($low_bit) ${name}_sum_low]
-        set high [gate ${name}_high_inverted AO222x2 [list A1 $select_sum A2 $sum($high_bit) B1 $select_left B2 $left_high \
-            C1 $select_rest C2 $top_high]]
-        set low [gate ${name}_low AO222x2 [list A1 $select_sum A2 $sum_low B1 $select_left B2 $left_low \
-            C1 $select_top C2 $top_low]]
-        foreach bit [list $high_bit $low_bit] value [list $high $low] polarity {0 1} {
-            set readers [readers ${store}increments\[$bit\]]
-            set outputs [list "" ""]
-            lset outputs $polarity $value
-            if {[read_as $readers [expr {!$polarity}]]} {
-                lset outputs [expr {!$polarity}] [gate ${value}_other INVx2 [list A $value]]
+        set left_high [gate ${name}_left_high INVx2 [list A $left_high_inverted]]
+        foreach kind {high low} bit [list $high_bit $low_bit] index [list $high_index $low_index] polarity {0 1} {
+            set top [gate ${name}_top_$kind INVx2 [list A $top_mvd($index)]]
+            set registered [complement $sum($bit) ${name}_sum_$kind]
+            set left [set left_$kind]
+            foreach value {0 1} {
+                set choice($value) [gate ${name}_${kind}_$value AO222x2 [list A1 [set both_$value] A2 $registered \
+                    B1 [set left_only_$value] B2 $left C1 [set top_only_$value] C2 $top]]
             }
-            redirect $readers [lindex $outputs 1] [lindex $outputs 0]
+            set readers [readers ${store}increments\[$bit\]]
+            set true ""
+            set false ""
+            if {[read_as $readers 1]} {
+                set true [gate ${name}_$kind AO22x2 [list A1 $layer A2 $choice(1) B1 $other B2 $choice(0)]]
+            }
+            if {[read_as $readers 0]} {
+                set false [gate ${name}_${kind}_inverted AOI22x1 [list A1 $layer A2 $choice(1) B1 $other B2 $choice(0)]]
+            }
+            redirect $readers $true $false
         }
     }
 
