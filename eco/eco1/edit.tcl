@@ -256,11 +256,13 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     for {set bit 0} {$bit < 16} {incr bit} {
         set sum($bit) [[inverted ${store}increments\[$bit\]] getName]
     }
-    set left_present [complement $left_absent ${here}left_present]
-    set top_present [complement $top_absent ${here}top_present]
+    # the flops' own inverters are in their hold loops and are weak, so the new gates take inverters of
+    # their own
+    set left_present [gate ${here}left_present INVx3 [list A $left_absent]]
+    set top_present [gate ${here}top_present INVx2 [list A $top_absent]]
     set left_type_bit [complement $left_field(2) ${here}left_type_bit]
-    set layer_high [complement $sum(15) ${here}layer_increment_high]
-    set layer_low [complement $sum(14) ${here}layer_increment_low]
+    set layer_high [gate ${here}layer_increment_high INVx2 [list A $sum(15)]]
+    set layer_low [gate ${here}layer_increment_low INVx2 [list A $sum(14)]]
 
     # the layer is the last select of every result, through buffers of its own so that the layer flop keeps
     # its base load
@@ -390,7 +392,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     set top_only_1 [gate ${here}select_top_1 AND2x2 [list A $left_1_inverted B $any_layer]]
     set both_0 [gate ${here}select_sum_0 AND4x2 [list A $left_0 B $top_present C $sum(15) D $sum(14)]]
     set left_only_0 [gate ${here}select_left_0 OA21x2 [list A1 $top_absent A2 $any_layer B $left_0]]
-    set top_only_0 [gate ${here}select_top_0 AND2x2 [list A $left_0_inverted B $top_0]]
+    set left_and_top_absent [gate ${here}left_absent_top_single AND2x2 [list A $left_absent B $sum(14)]]
+    set top_only_0 [gate ${here}select_top_0 OA211x2 [list A1 $left_1 A2 $left_and_top_absent B $sum(15) C $top_present]]
     foreach component {0 1} high_bit {11 9} low_bit {10 8} first {9 15} high_index {3 1} low_index {2 0} {
         set left_bits {}
         for {set bit $first} {$bit < $first + 6} {incr bit} {
