@@ -22,22 +22,6 @@ proc center {instance} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: net $name is neither in the base nor among the patch's nets"
-    }
-    return $net
-}
-
-proc find_instance {name} {
-    set instance [$::block findInst $name]
-    if {$instance eq "NULL"} {
-        error "eco: instance $name is not in the base"
-    }
-    return $instance
-}
-
 # base cells before the change
 set before [dict create]
 foreach instance [$block getInsts] {
@@ -50,140 +34,26 @@ foreach instance [$block getInsts] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
-set touched [dict create]
-
-# new nets
-foreach name [dict get $patch nets] {
-    if {[$block findNet $name] ne "NULL"} {
-        error "eco: new net $name exists in the base"
-    }
-    odb::dbNet_create $block $name
-}
-
-# new cells
-# plain flops come in as their scan twins, as the scan swap stage made every base flop
-set added {}
-set new [dict create]
-set flops {}
-foreach cell [dict get $patch cells] {
-    set master_name [dict get $cell master]
-    set flop [dict exists $cell clock]
-    foreach pair $::env(SCAN_TWINS) {
-        lassign [split $pair :] plain scan
-        if {[string match ${plain}_* $master_name] && $flop} {
-            set master_name $scan[string range $master_name [string length $plain] end]
-        }
-    }
-    if {$flop != [string match SDF* $master_name] || [string match DFF* $master_name]} {
-        error "eco: [dict get $cell name] ($master_name) is a flop without a scan twin or clock, or a clock on a gate"
-    }
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco: no cell $master_name for [dict get $cell name]"
-    }
-    if {[string match ICG* $master_name]} {
-        error "eco: [dict get $cell name] would be a new clock gate"
-    }
-    set instance [odb::dbInst_create $block $master [dict get $cell name]]
-    if {$instance eq "NULL"} {
-        error "eco: instance [dict get $cell name] exists in the base"
-    }
-    dict for {pin name} [dict get $cell pins] {
-        set iterm [$instance findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "eco: $master_name has no pin $pin"
-        }
-        set net [find_net $name]
-        $iterm connect $net
-        dict set touched $name $net
-    }
-    lappend added $instance
-    dict set new $instance 1
-    if {$flop} {
-        lappend flops [list $instance [dict get $cell clock]]
-    }
-}
-
-# reconnections
-foreach change [dict get $patch reconnect] {
-    set iterm [[find_instance [dict get $change instance]] findITerm [dict get $change pin]]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched [$old getName] $old
-        $iterm disconnect
-    }
-    set net [find_net [dict get $change net]]
-    $iterm connect $net
-    dict set touched [$net getName] $net
-}
-
-# base chains in shift order
-set chains [dict create]
-set chain_of [dict create]
-set listing [open $::env(BASE_BUILD)/reports/scan_chains.txt]
-while {[gets $listing line] >= 0} {
-    if {[regexp {^(\d+) (\S+)$} $line whole chain name]} {
-        dict lappend chains $chain $name
-        dict set chain_of $name $chain
-    }
-}
-close $listing
-
-# swept cells
-# a swept scan flop leaves its chain, which closes over the gap
-foreach name [dict get $patch remove] {
-    set instance [find_instance $name]
-    if {[dict exists $chain_of $name]} {
-        set chain [dict get $chain_of $name]
-        set order [dict get $chains $chain]
-        set index [lsearch -exact $order $name]
-        set scan_in [[$instance findITerm SI] getNet]
-        set next [lindex $order [expr {$index + 1}]]
-        if {$next eq ""} {
-            error "eco: $name ends chain $chain and cannot be swept"
-        }
-        set next_in [[find_instance $next] findITerm SI]
-        dict set touched [[$next_in getNet] getName] [$next_in getNet]
-        $next_in disconnect
-        $next_in connect $scan_in
-        dict set chains $chain [lreplace $order $index $index]
-        dict unset chain_of $name
-    }
-    foreach iterm [$instance getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-    odb::dbInst_destroy $instance
-}
-dict for {name net} $touched {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        odb::dbNet_destroy $net
-        dict unset touched $name
-    }
-}
-puts "eco $revision: [llength $added] cells added ([llength $flops] flops), [llength [dict get $patch reconnect]] pins reconnected, [llength [dict get $patch remove]] cells swept"
+source flow/eco_apply.tcl
 
 # placement targets
-# each new cell goes to the mean place of the base pins on its nets, and cells that only meet new cells follow
-# them. Nets of more than 32 pins (resets, enables) would pull everything to the middle and are left out.
-set anchors [dict create]
+# a new cell that drives base pins goes to the mean place of those loads, each counted twice, and of its base
+# drivers. Loads alone left a weak base driver with a long wire in eco1. Any other new cell takes the mean of
+# the base cells that drive it and of the new cells on its nets, in rounds. Nets of more than 32 pins (resets,
+# enables) would pull everything to the middle and are left out.
+set loads [dict create]
+set drivers [dict create]
 set partners [dict create]
 foreach instance $added {
-    set sums {0 0 0}
     foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set pins [concat [$net getITerms] [$net getBTerms]]
-        if {[llength $pins] > 32} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 32} {
             continue
         }
+        set output [$iterm isOutputSignal]
         foreach other [$net getITerms] {
             set neighbor [$other getInst]
             if {$neighbor eq $instance} {
@@ -191,47 +61,79 @@ foreach instance $added {
             }
             if {[dict exists $new $neighbor]} {
                 dict lappend partners $instance $neighbor
-                continue
+            } elseif {$output && [$other isInputSignal]} {
+                dict lappend loads $instance [center $neighbor]
+            } elseif {!$output && [$other isOutputSignal]} {
+                dict lappend drivers $instance [center $neighbor]
             }
-            lassign [center $neighbor] x y
-            set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}] [expr {[lindex $sums 2] + 1}]]
         }
         foreach bterm [$net getBTerms] {
             lassign [$bterm getFirstPinLocation] found x y
-            if {$found} {
-                set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}] [expr {[lindex $sums 2] + 1}]]
+            if {!$found} {
+                continue
+            }
+            if {$output && [$bterm getIoType] eq "OUTPUT"} {
+                dict lappend loads $instance [list $x $y]
+            } elseif {!$output && [$bterm getIoType] eq "INPUT"} {
+                dict lappend drivers $instance [list $x $y]
             }
         }
     }
-    dict set anchors $instance $sums
 }
+
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {round(double($x) / [llength $points])}] [expr {round(double($y) / [llength $points])}]]
+}
+
 set core [$block getCoreArea]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set places [dict create]
+set followers {}
 foreach instance $added {
-    dict set places $instance [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    if {[dict exists $loads $instance]} {
+        set points [concat [dict get $loads $instance] [dict get $loads $instance]]
+        if {[dict exists $drivers $instance]} {
+            lappend points {*}[dict get $drivers $instance]
+        }
+        dict set places $instance [mean $points]
+    } elseif {[dict exists $drivers $instance]} {
+        dict set places $instance [mean [dict get $drivers $instance]]
+        lappend followers $instance
+    } else {
+        dict set places $instance $middle
+        lappend followers $instance
+    }
 }
 for {set round 0} {$round < 20} {incr round} {
-    foreach instance $added {
-        lassign [dict get $anchors $instance] x y count
+    foreach instance $followers {
+        set points {}
+        if {[dict exists $drivers $instance]} {
+            set points [dict get $drivers $instance]
+        }
         if {[dict exists $partners $instance]} {
             foreach neighbor [dict get $partners $instance] {
-                lassign [dict get $places $neighbor] px py
-                set x [expr {$x + $px}]
-                set y [expr {$y + $py}]
-                incr count
+                lappend points [dict get $places $neighbor]
             }
         }
-        if {$count > 0} {
-            dict set places $instance [list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]]
+        if {[llength $points]} {
+            dict set places $instance [mean $points]
         }
     }
 }
 foreach instance $added {
     lassign [dict get $places $instance] x y
-    set x [expr {max([$core xMin], min([$core xMax] - [[$instance getMaster] getWidth], $x))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [[$instance getMaster] getHeight], $y))}]
+    set master [$instance getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
     $instance setLocation $x $y
     $instance setPlacementStatus PLACED
+    dict set places $instance [list $x $y]
 }
 
 # clock leaves
@@ -373,23 +275,148 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $listing
 
+# base timing
+# the repair below takes every end that misses as one that the change made miss, which holds only if the base
+# met setup and hold at every end.
+set base_slack [open $::env(BASE_BUILD)/reports/final_slack.txt]
+set text [read $base_slack]
+close $base_slack
+if {![regexp {worst slack max (\S+)} $text whole setup] || ![regexp {worst slack min (\S+)} $text whole hold]
+    || $setup < 0 || $hold < 0} {
+    error "eco: the base's final_slack.txt does not show setup and hold met"
+}
+
 # fill goes before the new cells are placed, since the repair after routing may also place cells anywhere.
 # finish.tcl lays it again.
 remove_fillers
 
-# legal places for the new cells alone
-set locked {}
-foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $new $instance]} {
-        $instance setPlacementStatus LOCKED
-        lappend locked $instance
+# cells that drive clock nets
+set tree [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set tree [$iterm getInst] 1
+        }
     }
 }
+
+# base cells as they stand
+set status [dict create]
+set orients [dict create]
+foreach instance [$block getInsts] {
+    if {![dict exists $new $instance]} {
+        dict set status $instance [$instance getPlacementStatus]
+        dict set orients [$instance getName] [$instance getOrient]
+    }
+}
+
+proc lock_base {} {
+    dict for {instance state} $::status {
+        if {$state eq "PLACED"} {
+            $instance setPlacementStatus LOCKED
+        }
+    }
+}
+
+proc unlock_base {} {
+    dict for {instance state} $::status {
+        $instance setPlacementStatus $state
+    }
+}
+
+proc distance {instance} {
+    lassign [dict get $::places $instance] x y
+    lassign [$instance getLocation] lx ly
+    return [expr {abs($lx - $x) + abs($ly - $y)}]
+}
+
+# legal places for the new cells
+# with every base cell locked, each new cell takes the nearest free sites. The base stays locked up to the
+# count, since the router and the repair also move cells that are free to move.
+lock_base
 detailed_placement
-foreach instance $locked {
-    $instance setPlacementStatus PLACED
+
+# a new cell left further than the window from its target goes back to it, and the base logic cells within
+# the window may give way to it. Flops and cells on clock nets stay, so that no clock wire changes.
+set window [expr {round($::env(ECO_WINDOW) * $dbu)}]
+set far {}
+foreach instance $added {
+    if {[distance $instance] > $window} {
+        lappend far $instance
+    }
+}
+set yielding [dict create]
+if {[llength $far]} {
+    set bucket [expr {4 * $window}]
+    set cells [dict create]
+    dict for {instance state} $status {
+        if {$state ne "PLACED" || [physical $instance] || [dict exists $tree $instance]
+            || [[$instance getMaster] isSequential]} {
+            continue
+        }
+        lassign [center $instance] x y
+        dict lappend cells [expr {$x / $bucket}],[expr {$y / $bucket}] $instance
+    }
+    foreach instance $added {
+        $instance setPlacementStatus LOCKED
+    }
+    foreach instance $far {
+        lassign [dict get $places $instance] x y
+        $instance setPlacementStatus PLACED
+        $instance setLocation $x $y
+        set master [$instance getMaster]
+        set left [expr {$x - $window}]
+        set right [expr {$x + [$master getWidth] + $window}]
+        set bottom [expr {$y - $window}]
+        set top [expr {$y + [$master getHeight] + $window}]
+        for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
+            for {set row [expr {$bottom / $bucket}]} {$row <= $top / $bucket} {incr row} {
+                if {![dict exists $cells $column,$row]} {
+                    continue
+                }
+                foreach other [dict get $cells $column,$row] {
+                    lassign [center $other] cx cy
+                    if {$cx >= $left && $cx <= $right && $cy >= $bottom && $cy <= $top} {
+                        $other setPlacementStatus PLACED
+                        dict set yielding $other [$other getLocation]
+                    }
+                }
+            }
+        }
+    }
+    detailed_placement
+    lock_base
+    foreach instance $added {
+        $instance setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
+
+# base cells that gave way are wired again
+set shifted 0
+dict for {instance place} $yielding {
+    if {$place ne [$instance getLocation]} {
+        incr shifted
+        foreach iterm [$instance getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set total 0
+set worst 0
+foreach instance $added {
+    set total [expr {$total + [distance $instance]}]
+    set worst [expr {max($worst, [distance $instance])}]
+}
+puts [format "eco %s: new cells %.2f um from their targets on average, %.2f um at most, %d past the window\
+    of %.1f um, %d base cells gave way" $revision [expr {double($total) / max(1, [llength $added]) / $dbu}]\
+    [expr {double($worst) / $dbu}] [llength $far] $::env(ECO_WINDOW) $shifted]
 
 # new wires
 foreach net [dict values $touched] {
@@ -445,32 +472,78 @@ if {[catch route message]} {
 }
 
 # timing on extracted wires, repaired only where the change broke it
-# the repair sizes and moves cells, and its legalization shifted a clock buffer and a root gate by up to
-# 0.16 um in eco1. The buffers and gates that drive clock nets are held for it, since the tree is frozen.
-set tree {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [$driver getPlacementStatus] eq "PLACED"} {
-            $driver setPlacementStatus LOCKED
-            $driver setDoNotTouch 1
-            lappend tree $driver
+proc missed_ends {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min_max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        if {[$path_end slack] < 0} {
+            lappend ends $path_end
         }
+    }
+    return $ends
+}
+
+# the repair first has the new cells alone: base cells are kept from it. Ends that still miss then free the
+# base cells on their failing paths, in at most two more rounds, and a freed cell may change to no larger
+# cell, so that it needs no room and stays where it is. Clock nets and the cells that drive them stay held,
+# since the tree is frozen.
+set kept [dict create]
+dict for {instance state} $status {
+    if {![physical $instance]} {
+        dict set kept $instance [$instance isDoNotTouch]
+        $instance setDoNotTouch 1
+    }
+}
+set clock_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets $net [$net isDoNotTouch]
+        $net setDoNotTouch 1
     }
 }
 run_hook eco_repair
-foreach instance $tree {
-    $instance setDoNotTouch 0
-    $instance setPlacementStatus PLACED
+set freed [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+    set ends [missed_ends]
+    puts "eco $revision: [llength $ends] ends miss after repair round $round"
+    if {![llength $ends]} {
+        break
+    }
+    set_opt_config -limit_sizing_area 1.0
+    foreach path_end $ends {
+        foreach pin [[$path_end path] pins] {
+            if {[$pin instance] eq "NULL"} {
+                continue
+            }
+            set instance [sta::sta_to_db_inst [$pin instance]]
+            if {[dict exists $kept $instance] && ![dict exists $tree $instance]
+                && ![dict get $kept $instance]} {
+                $instance setDoNotTouch 0
+                dict set freed $instance 1
+            }
+        }
+    }
+    puts "eco $revision: [dict size $freed] base cells freed for the repair"
+    run_hook eco_repair
+}
+reset_opt_config -limit_sizing_area
+dict for {instance touch} $kept {
+    $instance setDoNotTouch $touch
+}
+dict for {net touch} $clock_nets {
+    $net setDoNotTouch $touch
+}
+if {$round > 2} {
+    set ends [missed_ends]
+    puts "eco $revision: [llength $ends] ends miss after the last repair round"
 }
 
 # rerouted long nets can break the antenna rule again, so the route is repeated while any is left
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     route
 }
+unlock_base
 
 # what changed
 set counts [dict create added 0 removed 0 resized 0 moved 0]
@@ -492,9 +565,9 @@ foreach instance [$block getInsts] {
         dict incr counts resized
         puts $listing "resized $name $master [[$instance getMaster] getName]"
     }
-    if {$place ne [$instance getLocation]} {
+    if {$place ne [$instance getLocation] || [dict get $orients $name] ne [$instance getOrient]} {
         dict incr counts moved
-        puts $listing "moved $name $place [$instance getLocation]"
+        puts $listing "moved $name $place [$instance getLocation] [dict get $orients $name] [$instance getOrient]"
     }
 }
 foreach name [dict keys $before] {
