@@ -226,6 +226,7 @@ DESIGNS = $(TOP) $(addprefix $(TOP)-,$(REVISIONS))
 CHECKS = flow-gate floorplan clock-insertion slvt-share $(subst _,-,$(OWN_CHECKS))
 SIGNOFF_THREADS = 3
 CHECK_THREADS = 2
+ECO_THREADS = 4
 revision_of = $(patsubst $(TOP)-%,%,$(filter $(TOP)-%,$(1)))
 
 signoff: sram-views
@@ -234,10 +235,10 @@ signoff: sram-views
 	$(MAKE) -j $(words $(DESIGNS)) $(addprefix signoff-design-,$(DESIGNS))
 	checks/step.sh --tally $(BUILD)/signoff/steps
 
-# a revision is laid out first, at the thread count its sign-off and checks take after it
+# a revision is laid out first, at the thread count of its recorded runs
 signoff-design-%:
 	$(if $(call revision_of,$*),$(SIGNOFF_STEP) gds-$(call revision_of,$*) \
-		$(MAKE) $(call revision_of,$*) THREADS=$$(($(SIGNOFF_THREADS) + $(CHECK_THREADS))))
+		$(MAKE) $(call revision_of,$*) THREADS=$(ECO_THREADS))
 	$(MAKE) -j 2 signoff-run-$* signoff-checks-$*
 
 signoff-run-%:

@@ -171,5 +171,8 @@ records hold the cause, the fix and the report lines.
      - 0
      - 25,238
 
-``signoff.csv`` holds the figures of the last runs made with ``--record`` (run 10 for the base, run 13 for eco1, run 14 for eco2), against
-which the ``record`` check compares later runs.
+``signoff.csv`` holds the figures of the last run made with ``--record`` for the base (run 10), against which
+the ``record`` check compares later runs. The rows of eco1 (run 13) and eco2 (run 14) were withdrawn with run
+16, because both revisions are now laid out by another step and eco1 by another change, so those figures no
+longer describe what the flow builds. Until a run records them again, the ``record`` check has nothing to
+judge for the revisions.
