@@ -170,6 +170,15 @@ records hold the cause, the fix and the report lines.
      - not recorded
      - 0
      - 25,238
+   * - :doc:`16_eco1_edit`
+     - ``2861adb``
+     - eco1 as a hand edit of the routed base, 397 cells added
+     - -109.3 (flow), +26.3 (sign-off's slack check)
+     - -11.39 (flow)
+     - +4.2 (flow), +9.1 (sign-off)
+     - incremental route of the edit's nets
+     - 0
+     - see run 17
 
 ``signoff.csv`` holds the figures of the last run made with ``--record`` for the base (run 10), against which
 the ``record`` check compares later runs. The rows of eco1 (run 13) and eco2 (run 14) were withdrawn with run
