@@ -100,10 +100,12 @@ signoff/dingle_ed-eco1.toml --only slack,goals,frozen -j 6`` gave:
    PASS  frozen       8 of 8 items passed, 303 s
            note: clock_tree: frozen.except allows 16 changes
    PASS  slack        42 of 42 items passed, 552 s
+   ERROR goals        1 of 4 items passed, 0 s
            fail cells_changed: 397 (at most 300)
    figures: period_ns=0.9009 setup_slack_ns=0.026348 hold_slack_ns=0.009097 cells_changed=397
 
-So setup is met by 26.3 ps and hold by 9.1 ps at sign-off, while the flow's final report reads -109.3 ps, 135
+The goals check's two errors name figures that the checks left out by ``--only`` measure
+(``bench_cycles_per_bin``, ``die_area_um2``). So setup is met by 26.3 ps and hold by 9.1 ps at sign-off, while the flow's final report reads -109.3 ps, 135
 ps worse, against 33 ps worse on the base. The flow gate, an own check that reads the flow's report, fails on
 eco1 for that reason and is listed as open. The four-state, floorplan and scan-shift checks passed on the
 same build (16 of 16 chains shift 1,203 pattern bits).
