@@ -179,6 +179,15 @@ records hold the cause, the fix and the report lines.
      - incremental route of the edit's nets
      - 0
      - see run 17
+   * - :doc:`17_release_attempt`
+     - ``0fb8bc8``
+     - make signoff of all three designs: base SIGNOFF PASS, eco1 and eco2 fail the record check only
+     - +84.7, +26.3, +86.2
+     - 0
+     - +7.9, +9.1, +7.9 (FF)
+     - as in runs 10 and 16
+     - 0
+     - 12,237, 12,288, 12,244 cells
 
 ``signoff.csv`` holds the figures of the last run made with ``--record`` for the base (run 10), against which
 the ``record`` check compares later runs. The rows of eco1 (run 13) and eco2 (run 14) were withdrawn with run
