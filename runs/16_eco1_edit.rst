@@ -8,7 +8,7 @@ each neighbor where the parser reads them (``eco/eco1/rtl.patch``, ``eco/README.
 cell beside its loads with every base cell locked, lets base cells give way only within 3 um of a new cell
 that is further than that from its target, and repairs the new cells before any base cell (``flow/eco.tcl``).
 Each figure below comes from ``make eco1 THREADS=4`` on a copy of the run 10 base, then ``make REV=eco1
-equiv-final THREADS=4``. The revision's sign-off and own checks are those of the release run (run 17).
+equiv-final THREADS=4``. The revision's full sign-off and own checks are those of runs 17 and 19.
 
 RTL change
 ----------

@@ -188,9 +188,17 @@ records hold the cause, the fix and the report lines.
      - as in runs 10 and 16
      - 0
      - 12,237, 12,288, 12,244 cells
+   * - :doc:`18_revision_records`
+     - ``0fb8bc8``
+     - records of eco1 (SIGNOFF OPEN, goal of 300 cells) and eco2 (SIGNOFF PASS) from the run 17 builds
+     - +26.3, +86.2
+     - 0
+     - +9.1, +7.9 (FF)
+     - as in run 17
+     - 0
+     - 12,288, 12,244 cells
 
-``signoff.csv`` holds the figures of the last run made with ``--record`` for the base (run 10), against which
-the ``record`` check compares later runs. The rows of eco1 (run 13) and eco2 (run 14) were withdrawn with run
-16, because both revisions are now laid out by another step and eco1 by another change, so those figures no
-longer describe what the flow builds. Until a run records them again, the ``record`` check has nothing to
-judge for the revisions.
+``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base and run 18 for
+both revisions, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
+rows (runs 13 and 14), which described layouts that the flow no longer builds, and run 17 showed that a
+design without rows fails the check.
