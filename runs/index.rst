@@ -197,6 +197,15 @@ records hold the cause, the fix and the report lines.
      - as in run 17
      - 0
      - 12,288, 12,244 cells
+   * - :doc:`19_release_run_ended`
+     - ``d407368``
+     - make signoff of all three designs, ended by a full disk before the sign-offs finished
+     - not reached
+     - not reached
+     - not reached
+     - as in run 17
+     - 0
+     - as in run 17
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base and run 18 for
 both revisions, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
