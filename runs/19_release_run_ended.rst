@@ -19,8 +19,8 @@ as in run 17, with the same figures:
    passed for both revisions, flow-gate-eco2 passed; idle-power passed (2826 s), idle-power-eco1 passed
    (2858 s), idle-power-eco2 passed (2797 s)
 
-The three sign-offs had passed every check they reached, 23 of the base's and 22 of each revision's, when
-the run failed.
+The three sign-offs had passed every check they reached (20 passed and the rest not applicable, for each
+design) when the run failed.
 
 How it ended
 ------------
