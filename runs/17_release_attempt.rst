@@ -117,3 +117,30 @@ available memory fell to 0.5 GB and then recovered as another check ended. No pr
 check reported a fault. From 19:47 a second watcher, which can stop every sign-off in turn, ran and never
 had to act (lowest available memory 4.2 GB). A repeat of this run on a machine of the same size is at risk,
 and ``-j 2`` for each sign-off, or two sign-offs at a time, is the safer setting.
+
+Hand-off views
+--------------
+
+The run wrote each design's views with ``make views``, ``make views-eco1`` and ``make views-eco2``, one layout
+session a corner, into ``build/dingle_ed/views``, ``build/dingle_ed-eco1/views`` and
+``build/dingle_ed-eco2/views``. Each folder holds the same set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dingle_ed.gds``
+     - merged layout
+   * - ``dingle_ed.lef``
+     - abstract
+   * - ``dingle_ed.v``
+     - routed netlist
+   * - ``dingle_ed_slow.lib``, ``dingle_ed_fast.lib``
+     - timing models at SS and FF, each from a session with that corner alone
+   * - ``dingle_ed_slow.spef``, ``dingle_ed_fast.spef``
+     - parasitics of each corner
+   * - ``dingle_ed_func.sdc``, ``dingle_ed_shift.sdc``
+     - constraints of each mode
+
+The views were written and listed, not read back by a top level.
