@@ -206,6 +206,15 @@ records hold the cause, the fix and the report lines.
      - as in run 17
      - 0
      - as in run 17
+   * - :doc:`20_release_run_stopped`
+     - ``21f28fb``
+     - make signoff at -j 4 a sign-off, stopped at 0.3 GB of free memory before the sign-offs finished
+     - not reached
+     - not reached
+     - not reached
+     - as in run 17
+     - 0
+     - as in run 17
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base and run 18 for
 both revisions, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
