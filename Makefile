@@ -218,28 +218,39 @@ ci: sram-views
 	checks/step.sh --tally $(BUILD)/ci/steps
 
 # a clean build of the base and of each revision to GDS, sign-off of all three and every own check on each,
-# in one tally. Once the base is built, the three designs go side by side, each with its sign-off and its
-# own checks beside it. The base flow keeps its thread count, since a run repeats exactly only at a fixed count,
-# and the thread counts of the three designs add up to the machine's 15 cores.
+# in one tally. The base is built alone. Then one sign-off runs at a time, in the order of DESIGNS, while the
+# revisions are laid out one after the other and the views and own checks run in two chains beside it. The
+# README's release section gives each step's threads, peak memory and time, which keep the steps that can run
+# at once under 38 GB and 15 cores. Thread counts are fixed, since a run repeats exactly only at a fixed count.
+# The machine's available memory and free disk are logged once a minute in resources.tsv.
 SIGNOFF_STEP = checks/step.sh $(BUILD)/signoff/steps
 DESIGNS = $(TOP) $(addprefix $(TOP)-,$(REVISIONS))
 CHECKS = flow-gate floorplan clock-insertion slvt-share $(subst _,-,$(OWN_CHECKS))
-SIGNOFF_THREADS = 3
+SIGNOFF_THREADS = 8
 CHECK_THREADS = 2
 ECO_THREADS = 4
 revision_of = $(patsubst $(TOP)-%,%,$(filter $(TOP)-%,$(1)))
 
 signoff: sram-views
 	rm -rf $(BUILD) $(addprefix $(BUILD)-,$(REVISIONS)) build/signoff
-	$(SIGNOFF_STEP) gds $(MAKE) gds
-	$(MAKE) -j $(words $(DESIGNS)) $(addprefix signoff-design-,$(DESIGNS))
+	python3 scripts/resources.py --log $(BUILD)/signoff/resources.tsv --disk build/ -- $(MAKE) signoff-schedule
 	checks/step.sh --tally $(BUILD)/signoff/steps
 
-# a revision is laid out first, at the thread count of its recorded runs
-signoff-design-%:
-	$(if $(call revision_of,$*),$(SIGNOFF_STEP) gds-$(call revision_of,$*) \
-		$(MAKE) $(call revision_of,$*) THREADS=$(ECO_THREADS))
-	$(MAKE) -j 2 signoff-run-$* signoff-checks-$*
+signoff-schedule:
+	$(SIGNOFF_STEP) gds $(MAKE) gds
+	$(MAKE) -j 3 signoff-run-$(TOP)-eco2 signoff-checks-$(TOP)-eco1 signoff-checks-$(TOP)-eco2
+
+# the order of the steps: one sign-off at a time, one layout at a time, and each check chain waits for its
+# revision's layout. eco1's checks wait for eco2's layout too, so that no more than three steps run at once.
+signoff-layout-eco2: signoff-layout-eco1
+signoff-run-$(TOP)-eco1: signoff-run-$(TOP) signoff-layout-eco1
+signoff-run-$(TOP)-eco2: signoff-run-$(TOP)-eco1 signoff-layout-eco2
+signoff-checks-$(TOP)-eco1: signoff-layout-eco2
+signoff-checks-$(TOP)-eco2: signoff-checks-$(TOP) signoff-layout-eco2
+
+# a revision is laid out at the thread count of its recorded runs
+signoff-layout-%:
+	$(SIGNOFF_STEP) gds-$* $(MAKE) $* THREADS=$(ECO_THREADS)
 
 signoff-run-%:
 	$(SIGNOFF_STEP) signoff-$* signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
