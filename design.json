@@ -72,7 +72,7 @@
       "+test=backpressure +case=workload +seed=3",
       "+test=backpressure +case=short +seed=11",
       "+test=config_live +case=config_live",
-      "+test=layer_switch +case=layer_switch",
+      "+test=layer_switch +case=layer_switch +turns=1",
       "+test=wide +case=wide",
       "+test=truncated +case=truncated",
       "+test=drop +case=drop",

@@ -139,7 +139,7 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
    * - ``config_live``
      - ``config_live`` of the base, unchanged
    * - ``layer_switch``
-     - ``layer_switch`` encoded again, then the test ``neighbor_layer``
+     - ``layer_switch`` encoded again with the engine turns, then the test ``neighbor_layer``
    * - ``drop``
      - ``drop`` encoded again, then the test ``left_mvd``
    * - ``wide``, ``truncated``, ``edges``, ``reset_fabric``, ``reset_core``

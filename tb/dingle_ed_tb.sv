@@ -48,6 +48,7 @@ module dingle_ed_tb;
   logic close_aborted = 1'b0;
   logic report = 1'b0;
   logic idle_window = 1'b0;
+  logic turns = 1'b0;
 
   logic start_mark;
   logic [10:0] start_slice;
@@ -454,6 +455,100 @@ module dingle_ed_tb;
     drain_aborted();
   endtask
 
+  // engine turns
+  longint clk_count = 0;
+  int turn_engine = -1;
+  longint turn_head [2];
+  longint turn_end [2];
+
+  always @(posedge clk) begin
+    clk_count++;
+    for (int queue = 0; queue < 2; queue++) begin
+      logic [127:0] entry;
+      logic taken;
+      entry = queue == 0 ? roi_q_data : bg_q_data;
+      taken = queue == 0 ? roi_q_valid === 1'b1 && roi_q_ready === 1'b1 : bg_q_valid === 1'b1 && bg_q_ready === 1'b1;
+      if (turn_engine >= 0 && taken && entry[122:120] == 3'(turn_engine)) begin
+        if (entry[119] && turn_head[queue] < 0)
+          turn_head[queue] = clk_count;
+        if (entry[118] && turn_end[queue] < 0)
+          turn_end[queue] = clk_count;
+      end
+    end
+  end
+
+  // no engine busy, no packet in flight and the configuration applied
+  task automatic quiet_stream();
+    int quiet;
+    do
+      @(posedge fabric_clk);
+    while (!(configured && free_engines == ENGINES));
+    quiet = 0;
+    while (quiet < 100) begin
+      @(posedge fabric_clk);
+      quiet = s_axis_tready && !s_axis_tvalid && free_engines == ENGINES ? quiet + 1 : 0;
+    end
+  endtask
+
+  // The engines are copies of one design, so a slice that runs alone, with both queues ready and the stream
+  // quiet at its start, must take the same clk cycles from its header entry to its end entry on every engine.
+  // The case is played once more for each engine, without its table writes, each slice on the next engine.
+  task automatic engine_turns();
+    int span [int][2];
+    int span_engine [int];
+    int played;
+    int engine;
+    int slice;
+
+    gap_percent = 8'd0;
+    junk_percent = 8'd0;
+    vary_ready = 1'b0;
+    spread = 1'b0;
+    late_tail = 1'b0;
+    hold_starts = 1'b1;
+    for (int turn = 0; turn < ENGINES; turn++) begin
+      wait_finished();
+      @(negedge fabric_clk);
+      sender.restart_case();
+      sender.skip_tables = 1'b1;
+      played = 0;
+      forever begin
+        quiet_stream();
+        if (sender_done)
+          break;
+        engine = (played + turn) % ENGINES;
+        turn_head = '{-1, -1};
+        turn_end = '{-1, -1};
+        turn_engine = engine;
+        first_engine = 4'(engine);
+        hold_starts = 1'b0;
+        do
+          @(posedge fabric_clk);
+        while (!(start_mark && s_axis_tvalid && s_axis_tready));
+        slice = int'(start_slice);
+        #0.1 hold_starts = 1'b1;
+        first_engine = 4'hf;
+        wait (turn_end[0] >= 0 && turn_end[1] >= 0);
+        for (int queue = 0; queue < 2; queue++) begin
+          int cycles;
+          cycles = int'(turn_end[queue] - turn_head[queue]);
+          if (!span_engine.exists(slice))
+            span[slice][queue] = cycles;
+          else if (cycles != span[slice][queue])
+            fail($sformatf("slice %0d on %s: %0d cycles from header to end entry on engine %0d, %0d on engine %0d",
+                           slice, queue == 0 ? "roi_q" : "bg_q", cycles, engine, span[slice][queue],
+                           span_engine[slice]));
+        end
+        if (!span_engine.exists(slice))
+          span_engine[slice] = engine;
+        played++;
+      end
+    end
+    turn_engine = -1;
+    hold_starts = 1'b0;
+    $display("NOTE %0.1f ns: %0d slices played on every engine in turn", $realtime, span_engine.num());
+  endtask
+
   task automatic fabric_reset_sequence();
     logic [2:0] engine;
 
@@ -517,6 +612,8 @@ module dingle_ed_tb;
       junk_percent = 8'(value);
     if ($value$plusargs("vary_ready=%d", value))
       vary_ready = value != 0;
+    if ($value$plusargs("turns=%d", value))
+      turns = value != 0;
 
     #1;
     if (sender_errors + scoreboard_errors != 0)
@@ -544,6 +641,10 @@ module dingle_ed_tb;
     if (bin_total != 0) begin
       if (test_name == "workload")
         $display("FIGURE cycles_per_bin %0.3f", real'(busy_total) / real'(bin_total));
+    end
+    if (turns) begin
+      engine_turns();
+      wait_finished();
     end
     finish_run();
   end

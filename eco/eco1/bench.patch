@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 98cd5d6..58a6918 100644
+index 50dd860..d45b873 100644
 --- a/design.json
 +++ b/design.json
 @@ -55,30 +55,32 @@
@@ -37,14 +37,14 @@ index 98cd5d6..58a6918 100644
 +      "+test=backpressure +case=workload +seed=3 +revision=eco1",
 +      "+test=backpressure +case=short +seed=11 +revision=eco1",
        "+test=config_live +case=config_live",
--      "+test=layer_switch +case=layer_switch",
+-      "+test=layer_switch +case=layer_switch +turns=1",
 -      "+test=wide +case=wide",
 -      "+test=truncated +case=truncated",
 -      "+test=drop +case=drop",
 -      "+test=edges +case=edges +gaps=10",
 -      "+test=reset_fabric +case=reset",
 -      "+test=reset_core +case=reset"
-+      "+test=layer_switch +case=layer_switch +revision=eco1 +next=neighbor_layer",
++      "+test=layer_switch +case=layer_switch +revision=eco1 +turns=1 +next=neighbor_layer",
 +      "+test=wide +case=wide +revision=eco1",
 +      "+test=truncated +case=truncated +revision=eco1",
 +      "+test=drop +case=drop +revision=eco1 +next=left_mvd",
@@ -55,7 +55,7 @@ index 98cd5d6..58a6918 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index e570984..ccc1dac 100644
+index ec0c889..9453fff 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -67,7 +67,7 @@ index e570984..ccc1dac 100644
    int unsigned seed;
    int reset_at;
    int top_errors = 0;
-@@ -480,25 +482,42 @@ module dingle_ed_tb;
+@@ -575,25 +577,42 @@ module dingle_ed_tb;
      #0.1 first_engine = 4'hf;
    endtask
  
@@ -122,7 +122,7 @@ index e570984..ccc1dac 100644
        "truncated": begin
          gap_percent = 8'd20;
          spread = 1'b1;
-@@ -511,6 +530,26 @@ module dingle_ed_tb;
+@@ -606,6 +625,26 @@ module dingle_ed_tb;
        "idle": hold_starts = 1'b1;
        default: ;
      endcase
@@ -149,9 +149,9 @@ index e570984..ccc1dac 100644
      if ($value$plusargs("gaps=%d", value))
        gap_percent = 8'(value);
      if ($value$plusargs("junk=%d", value))
-@@ -545,6 +584,18 @@ module dingle_ed_tb;
-       if (test_name == "workload")
-         $display("FIGURE cycles_per_bin %0.3f", real'(busy_total) / real'(bin_total));
+@@ -646,6 +685,18 @@ module dingle_ed_tb;
+       engine_turns();
+       wait_finished();
      end
 +
 +    // a second test on its own case, with the engines idle

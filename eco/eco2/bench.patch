@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 98cd5d6..32e1f0e 100644
+index 50dd860..d589adb 100644
 --- a/design.json
 +++ b/design.json
 @@ -63,7 +63,9 @@
@@ -15,7 +15,7 @@ index 98cd5d6..32e1f0e 100644
      "plusargs": [
 @@ -74,11 +76,11 @@
        "+test=config_live +case=config_live",
-       "+test=layer_switch +case=layer_switch",
+       "+test=layer_switch +case=layer_switch +turns=1",
        "+test=wide +case=wide",
 -      "+test=truncated +case=truncated",
 +      "+test=truncated +case=truncated +revision=eco2 +next=stream_error",
@@ -28,7 +28,7 @@ index 98cd5d6..32e1f0e 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index e570984..74443ad 100644
+index ec0c889..dfb0666 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -49,7 +49,7 @@ index e570984..74443ad 100644
    logic late_tail = 1'b0;
    logic [7:0] gap_percent = 8'd0;
    logic [7:0] junk_percent = 8'd0;
-@@ -104,6 +108,8 @@ module dingle_ed_tb;
+@@ -105,6 +109,8 @@ module dingle_ed_tb;
      .reserved         (reserved),
      .pause            (pause),
      .first_engine     (first_engine),
@@ -58,7 +58,7 @@ index e570984..74443ad 100644
      .late_tail        (late_tail),
      .s_axis_tdata     (s_axis_tdata),
      .s_axis_tlast     (s_axis_tlast),
-@@ -480,19 +486,207 @@ module dingle_ed_tb;
+@@ -575,19 +581,207 @@ module dingle_ed_tb;
      #0.1 first_engine = 4'hf;
    endtask
  
@@ -277,7 +277,7 @@ index e570984..74443ad 100644
        "backpressure": begin
          vary_ready = 1'b1;
          gap_percent = 8'd10;
-@@ -508,9 +702,35 @@ module dingle_ed_tb;
+@@ -603,9 +797,35 @@ module dingle_ed_tb;
          gap_percent = 8'd10;
          junk_percent = 8'd15;
        end
@@ -313,9 +313,9 @@ index e570984..74443ad 100644
      if ($value$plusargs("gaps=%d", value))
        gap_percent = 8'(value);
      if ($value$plusargs("junk=%d", value))
-@@ -545,6 +765,24 @@ module dingle_ed_tb;
-       if (test_name == "workload")
-         $display("FIGURE cycles_per_bin %0.3f", real'(busy_total) / real'(bin_total));
+@@ -646,6 +866,24 @@ module dingle_ed_tb;
+       engine_turns();
+       wait_finished();
      end
 +
 +    // a second test on its own case, with the engines idle
