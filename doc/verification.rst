@@ -89,3 +89,72 @@ not, each with a pass or fail line.
        router violation or negative slack in the flow's final reports, unless ``signoff/pending`` lists it
 
 ``make faults`` plants a bad input for each layout check in a copy of the build and expects it to fail.
+
+Mutant survivors
+----------------
+
+The sign-off draws its mutants from the text of each expression, so the base, ``eco1`` and ``eco2`` get the
+same draw with the default seed: 30 mutants over all modules and 20 more in control logic. A mutant inside an
+engine is placed in one engine instance. The seven below survive every run of the three designs except the
+engine turns of the ``layer_switch`` run (``tb/README.rst``), which play each slice of the case alone on every
+engine and require the same cycles from its header entry to its end entry on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Designs
+     - Unit
+     - Signal
+     - Mutation
+     - Outcome
+   * - all three
+     - ``context_window`` (engine 2)
+     - ``list_active``
+     - next value stuck at 0, so the prefetch list never runs
+     - Caught by the engine turns. Every word is loaded on demand, and in the base slice 1 of
+       ``layer_switch`` takes 1,518 cycles from header to end entry on engine 2 against 1,117 on engine 1.
+   * - all three
+     - ``syntax_parser`` (engine 0)
+     - ``list_bank_after``
+     - the match of the ``E_CBPC`` arm stuck at 1, so that arm sets the list bank at every element
+     - Caught by the engine turns. After some layer flags the list reads the other layer's bank, those words
+       are loaded on demand, and slice 0 takes 1,737 cycles on engine 0 against 1,631 on engine 1.
+   * - all three
+     - ``context_init``
+     - ``packet_words``
+     - ``write_request != '0`` stuck at 0
+     - No output changes. A packet completes only in a cycle that accepts a word, and no table write steps
+       in such a cycle, because ``cfg_ready`` is low while a write is pending. The counting branch that
+       takes over then loads the same count as the completion (one more, and 4 stays 4), and a packet of a
+       header alone requests no write.
+   * - all three
+     - ``clock_gate`` of the FIFO write side
+     - ``SE`` of the gate cell model
+     - stuck at 0 in ``ENA | SE``
+     - No output changes while ``scan_en`` is low, as functional mode requires. No run can raise it,
+       because the runs are repeated on the netlists, where ``scan_en`` selects the scan path. Sign-off
+       sets such a mutant aside once its analysis finishes, which it does not on a design of this size.
+   * - all three
+     - ``reset_ctrl``
+     - ``core_gate_force``
+     - stuck at 1
+     - Not caught. Every core root gate stays open. The dispatcher waits for the gate enables of an engine
+       and of ``context_init`` before it forwards a first packet, so a start that would have waited for
+       them goes a cycle sooner. In the base's engine turns the header entry leaves 35 cycles after its
+       packet is accepted on the stream at 31 of the 32 starts and 36 at one, and 35 at all of them under
+       the mutant. Every entry and message is the same. The specification bounds the cycles only by the
+       workload's 1.5 cycles per bin, so no port check can tell this mutant from the design. The enable
+       serves the idle-power target, which ``idle_power.py`` measures on the routed netlist.
+   * - all three
+     - ``syntax_parser`` (engine 3)
+     - ``equal_after``
+     - bit 0 of the ``E_SIG`` arm stuck at 0
+     - No output changes. The count of levels equal to 1 is read only by level bins, and every path from
+       the significance map into the levels clears it.
+   * - all three
+     - ``syntax_parser`` (engine 1)
+     - ``current_bank``
+     - reset value inverted
+     - No output changes. The register is read only while a slice decodes (demand loads and the
+       candidates of a fired bin), and the slice start loads it from the context select of the first
+       element, whatever it held.
