@@ -158,3 +158,8 @@ engine and require the same cycles from its header entry to its end entry on eac
      - No output changes. The register is read only while a slice decodes (demand loads and the
        candidates of a fired bin), and the slice start loads it from the context select of the first
        element, whatever it held.
+
+With the engine turns, ``signoff run --only bench,coverage,mutants`` on commit ``3200ab9`` catches 27 of 30
+mutants over all modules and 18 of 20 in control logic on each of the three designs, against the bars of 26
+and 14. The turns lengthen the ``layer_switch`` run from 5 to 52 us of simulated time (70 us with the
+``neighbor_layer`` test of ``eco1``), about a second of the bench's 40 s budget.
