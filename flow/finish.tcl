@@ -73,6 +73,7 @@ close $checks
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
 read_spef $::env(BUILD)/final.spef
+run_hook final_timing
 check_setup -verbose > [report_file final_check_setup.txt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [report_file final_setup.txt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [report_file final_hold.txt]
@@ -80,6 +81,8 @@ report_worst_slack -max -digits 2 > [report_file final_slack.txt]
 report_worst_slack -min -digits 2 >> [report_file final_slack.txt]
 report_tns -digits 2 >> [report_file final_slack.txt]
 
+# the database is saved with the floorplan's timing settings, which the views and the late changes read
+run_hook constraints
 save_stage final
 write_def $::env(BUILD)/final.def
 write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL] $::env(BUILD)/final.v
