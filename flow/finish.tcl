@@ -73,6 +73,11 @@ close $checks
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
 read_spef $::env(BUILD)/final.spef
+
+# port budgets count from the mean clock arrival, which the constraints look up as they are read. They are read
+# again on the extracted wires, and the parasitics after them, so the reference registers are those of sign-off.
+read_constraints 1
+read_spef $::env(BUILD)/final.spef
 run_hook final_timing
 check_setup -verbose > [report_file final_check_setup.txt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [report_file final_setup.txt]
