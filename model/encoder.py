@@ -379,6 +379,7 @@ class Knobs:
         self.extreme = 0.0
         self.full = 0.0
         self.layer = ("rectangle", 0.25, 0.65, 0, 1 << 16)
+        self.skipped = None
         for key, value in settings.items():
             if not hasattr(self, key):
                 raise KeyError(key)
@@ -436,6 +437,8 @@ class SyntaxGenerator:
             value = (address // self.width - self.first_mb // self.width + mode[1]) & 1
         elif kind == "random":
             value = int(self.chance(mode[1]))
+        elif kind == "list":
+            value = mode[1][index % len(mode[1])]
         elif kind == "runs":
             switch = mode[2] if self.previous_layer else mode[1]
             value = 1 - self.previous_layer if self.chance(switch) else self.previous_layer
@@ -452,7 +455,11 @@ class SyntaxGenerator:
         record = {"address": address, "skip": 0, "layer": self.layer(address), "mb_type": 0, "mvd": [0, 0],
                   "cbp_luma": 0, "cbp_chroma": 0, "qp_delta": 0, "blocks": {}}
         p_slice = self.slice_type == SLICE_P
-        if p_slice and self.chance(knobs.skip):
+        if knobs.skipped is not None:
+            skipped = address - self.first_mb in knobs.skipped
+        else:
+            skipped = p_slice and self.chance(knobs.skip)
+        if p_slice and skipped:
             record["skip"] = 1
             return record
 

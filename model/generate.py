@@ -816,6 +816,161 @@ def left_mvd(revision="eco1"):
     return case
 
 
+# Slices of layer_decision start with a background macroblock that has motion vector differences, and end
+# with an ROI macroblock before the last one, whose top neighbor has a magnitude of 3 or more. A slice that
+# follows one of them on an engine thus finds the left layer, and the top neighbor's magnitudes, of the
+# slice before.
+DECISION_VALUES = [0, 1, 2, 3, 4, 9, 20, 31, 32, 33, 34, 40, 100]
+DECISION_LARGE = [3, 4, 9, 20, 32, 33, 40, 100]
+
+
+def decision_layers(width, first_mb, macroblocks, pattern):
+    layers = []
+    for index in range(macroblocks):
+        address = first_mb + index
+        layers.append(pattern(address // width - first_mb // width, address % width))
+    layers[0] = 0
+    layers[-2] = 1
+    return ("list", layers)
+
+
+def decision_coverage(case):
+    """Count the bins and macroblocks that each part of the layer decision rule needs, and name any missing."""
+    counts = {}
+
+    def count(key):
+        counts[key] = counts.get(key, 0) + 1
+
+    for item in case.slices:
+        encoder = item.encoder
+        slice_type = "IP"[encoder.slice_type]
+        records = encoder.records
+        for name, side, record, _ in layer_changes(encoder):
+            # the element that follows a one-bin mb_type reads the dropped neighbor in the next cycle
+            if record["mb_type"] == 0 and name == ("mvd_x", "cbp_luma")[encoder.slice_type == SLICE_I]:
+                count(("%s after one mb_type bin" % name, side, slice_type))
+            if name == "mb_type":
+                count(("mb_type", side, slice_type))
+        for number, record in enumerate(records):
+            address = record["address"]
+            left = encoder.left_of(address)
+            top = encoder.above(address)
+            moving = not record["skip"] and encoder.slice_type == SLICE_P and record["mb_type"] < 3
+            previous = records[number - 1] if number else None
+
+            # a row start, where the snapshot holds the end of the row above
+            if (left is None and previous is not None and top is not None and top["layer"] != record["layer"]
+                    and previous["layer"] == record["layer"] and moving
+                    and max(abs(value) for value in previous["mvd"]) >= 3):
+                count(("row start", "", slice_type))
+
+            # the first row of a slice, with the left neighbor of the other layer
+            if top is None and left is not None and left["layer"] != record["layer"] and moving:
+                count(("first row of a slice", "", slice_type))
+
+            # both neighbors of the other layer, with a condition set
+            if (left is not None and top is not None and left["layer"] != record["layer"]
+                    and top["layer"] != record["layer"] and not record["skip"]):
+                count(("both neighbors of the other layer", "", slice_type))
+        if slice_type == "P":
+            first = records[0]
+            last_top = encoder.above(records[-1]["address"])
+            if (first["layer"] == 0 and not first["skip"] and first["mb_type"] < 3 and records[-2]["layer"] == 1
+                    and last_top is not None and max(abs(value) for value in last_top["mvd"]) >= 3):
+                count(("slice start after a slice's ROI end", "", slice_type))
+
+    wanted = [("mvd_x after one mb_type bin", side, "P") for side in ("A", "B")]
+    wanted += [("cbp_luma after one mb_type bin", side, "I") for side in ("A", "B")]
+    wanted += [("mb_type", side, slice_type) for side in ("A", "B") for slice_type in "IP"]
+    wanted += [("row start", "", "P"), ("first row of a slice", "", "P"),
+               ("both neighbors of the other layer", "", "I"), ("both neighbors of the other layer", "", "P")]
+    missing = [key for key in wanted if not counts.get(key)]
+    if counts.get(("slice start after a slice's ROI end", "", "P"), 0) < 8:
+        missing.append(("slice start after a slice's ROI end", "", "P"))
+    return counts, missing
+
+
+def layer_decision(revision="eco1"):
+    case = Case("layer_decision", 203, "the first elements after the layer flag, row starts, first rows, both "
+                "neighbors of the other layer and slice starts after an ROI end, in I and P slices", revision)
+    case.load_tables()
+    case.set_map(0b10)
+    common = dict(quadrant=0.5, chroma=(0.3, 0.35, 0.35), block=0.5, density=0.35, qp_delta=0.3)
+
+    # one-bin mb_type, so that mvd_x or the luma pattern follows the layer flag by one bin
+    for number, (slice_type, width, first_mb, macroblocks) in enumerate(
+            [(SLICE_P, 5, 0, 30), (SLICE_P, 7, 3, 35), (SLICE_I, 5, 0, 25), (SLICE_I, 6, 2, 30)]):
+        knobs = Knobs(skip=0.0, intra=0.0, p_types=(0.8, 0.1, 0.1), i_types=(0.8, 0.04, 0.04, 0.04, 0.04, 0.04),
+                      mvd_values=DECISION_VALUES, skipped=() if slice_type == SLICE_P else None,
+                      layer=decision_layers(width, first_mb, macroblocks,
+                                            lambda row, column, seed=number: (row * 3 + column * (seed + 2)) % 5 < 2),
+                      **common)
+        case.add_slice(slice_type, case.uniform(24, 36), width, first_mb, 4 + number, macroblocks=macroblocks,
+                       knobs=knobs)
+
+    # row starts: the first column has the other layer than the row above, and the last column the layer of
+    # the next row's first, so the macroblock before each row start has that macroblock's layer
+    for number, (width, first_mb, macroblocks) in enumerate([(4, 0, 24), (3, 1, 20), (5, 0, 26)]):
+        knobs = Knobs(skip=0.0, intra=0.0, p_types=(0.6, 0.2, 0.2), mvd_values=DECISION_LARGE, skipped=(),
+                      layer=decision_layers(width, first_mb, macroblocks,
+                                            lambda row, column, width=width: (row + (column == width - 1)) & 1),
+                      **common)
+        case.add_slice(SLICE_P, case.uniform(24, 36), width, first_mb, 10 + number, macroblocks=macroblocks,
+                       knobs=knobs)
+
+    # both neighbors of the other layer, as on a checkerboard
+    for number, (slice_type, width, first_mb, macroblocks) in enumerate(
+            [(SLICE_P, 5, 0, 25), (SLICE_I, 5, 0, 20), (SLICE_P, 4, 0, 20), (SLICE_P, 7, 0, 28)]):
+        knobs = Knobs(skip=0.0, intra=0.1, p_types=(0.4, 0.3, 0.3), i_types=(0.3, 0.2, 0.2, 0.1, 0.1, 0.1),
+                      mvd_values=DECISION_VALUES, skipped=(), block=0.7, quadrant=0.6,
+                      layer=decision_layers(width, first_mb, macroblocks, lambda row, column: (row + column) & 1))
+        case.add_slice(slice_type, case.uniform(24, 36), width, first_mb, 14 + number, macroblocks=macroblocks,
+                       knobs=knobs)
+
+    # short slices on every engine, one after another, each of which starts after an ROI end
+    for number in range(8):
+        width = 2 + number % 3
+        knobs = Knobs(skip=0.0, intra=0.0, p_types=(0.6, 0.2, 0.2), mvd_values=DECISION_LARGE, skipped=(),
+                      layer=decision_layers(width, 0, 2 * width + 1, lambda row, column: (row + column) & 1),
+                      **common)
+        case.add_slice(SLICE_P, case.uniform(24, 36), width, 0, 18 + number, macroblocks=2 * width + 1,
+                       knobs=knobs)
+
+    counts, missing = decision_coverage(case)
+    if missing:
+        raise AssertionError("layer_decision reaches nothing for %s" % missing)
+    results = case.results()
+    base = BlockModel(revision="base").run(case.packets)
+    same = [number for number, result in results.items() if base[number].entries == result.entries]
+    if same:
+        raise AssertionError("layer_decision: slices %s decode the same under the base rule" % same)
+    case.rules += ["Every slice decodes differently under the base rule.", "",
+                   "Bins and macroblocks by what they cover (A left, B top):", ""]
+    for key in sorted(counts):
+        name, side, slice_type = key
+        case.rules.append("%-40s %2s %s %5d" % (name, side, slice_type, counts[key]))
+    return case
+
+
+def layer_reset(revision="eco1"):
+    case = Case("layer_reset", 204, "one P slice with a skipped macroblock between two neighbors of the other "
+                "layer, for fabric resets swept over its layer decision", revision)
+    case.rules.append("Macroblock 4 is skipped, ROI, and both its neighbors are background. Its entry follows its")
+    case.rules.append("layer decision by a fixed count, which the sweep of the test layer_reset counts back from.")
+    case.load_tables()
+    case.set_map(0b10)
+    layers = [0, 0, 1, 0, 1, 0, 1, 0, 1, 0]
+    knobs = Knobs(skipped=(4,), intra=0.0, p_types=(0.6, 0.2, 0.2), mvd_values=DECISION_LARGE, quadrant=0.5,
+                  chroma=(0.3, 0.35, 0.35), block=0.5, density=0.35, layer=("list", layers))
+    item = case.add_slice(SLICE_P, 30, 3, 0, 6, macroblocks=len(layers), knobs=knobs)
+    encoder = item.encoder
+    mark = encoder.records[4]
+    neighbors = [encoder.left_of(mark["address"]), encoder.above(mark["address"])]
+    if not mark["skip"] or any(mb is None or mb["layer"] == mark["layer"] for mb in neighbors):
+        raise AssertionError("layer_reset: macroblock 4 is not a skipped one between two of the other layer")
+    return case
+
+
 # eco2: stream errors
 
 def stream_error(revision="eco2"):
@@ -875,7 +1030,8 @@ REENCODED = ["workload", "short", "layer_switch", "wide", "truncated", "reset", 
 
 REVISION_BUILDERS = {
     "base": BUILDERS,
-    "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED] + [neighbor_layer, left_mvd],
+    "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED] + [neighbor_layer, left_mvd,
+                                                                                 layer_decision, layer_reset],
     "eco2": [stream_error, error_reset],
 }
 
