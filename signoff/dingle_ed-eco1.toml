@@ -12,7 +12,7 @@ gds = "build/dingle_ed-eco1/final.gds"
 start = "build/dingle_ed/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["g_engine*.u_engine.u_neighbor_store.top_mvd_increments*"]
+except = ["g_engine*.u_engine.u_neighbor_store.top_mvd_increments*", "g_engine*.u_engine.u_neighbor_store.roi_type_increment*"]
 reason = "the new registers of the change join leaves of the existing clock tree"
 
 [[goal]]

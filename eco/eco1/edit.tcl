@@ -51,6 +51,35 @@ proc input_pins {net} {
     return $pins
 }
 
+proc pin_net {instance pin} {
+    return [[$instance findITerm $pin] getNet]
+}
+
+proc master_of {instance} {
+    return [[$instance getMaster] getName]
+}
+
+# the net behind inverters and buffers, with the count of inverters passed modulo 2
+proc source_of {net} {
+    set parity 0
+    for {set step 0} {$step < 4} {incr step} {
+        set cell ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set cell [$iterm getInst]
+            }
+        }
+        if {$cell eq "" || ![regexp {^(INV|BUF|HB)} [master_of $cell]]} {
+            break
+        }
+        if {[string match INV* [master_of $cell]]} {
+            set parity [expr {!$parity}]
+        }
+        set net [pin_net $cell A]
+    }
+    return [list $net $parity]
+}
+
 # a cell of the register's own hold loop drives its D pin, directly or through one more cell
 proc hold_loop {instance d_net} {
     set out [output_net $instance]
@@ -65,14 +94,32 @@ proc hold_loop {instance d_net} {
     return 0
 }
 
+# the pin of the register's load mux that takes the held value, with 1 where it reads the value and 0 where it
+# reads the complement
+proc hold_pin {name} {
+    set flop [register $name]
+    set mux [driver [pin_net $flop D]]
+    set own [inverted $name]
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [source_of [$iterm getNet]] net parity
+        if {$net eq $own} {
+            return [list $iterm $parity]
+        }
+    }
+    error "eco1: the load mux of $name does not read the register"
+}
+
 # pins that read a register outside its hold loop, each with 1 where it reads the value and 0 where it reads
 # the complement. Inverters and buffers that also feed the hold loop are looked through, and scan inputs and
 # buffers that drive only scan inputs are left out.
 proc readers {name} {
     set flop [register $name]
-    set d_net [[$flop findITerm D] getNet]
+    set d_net [pin_net $flop D]
     set found {}
-    set queue [list [list [[$flop findITerm QN] getNet] 0]]
+    set queue [list [list [inverted $name] 0]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
         lassign $item net value
@@ -81,7 +128,7 @@ proc readers {name} {
                 continue
             }
             set instance [$iterm getInst]
-            set master [[$instance getMaster] getName]
+            set master [master_of $instance]
             if {[regexp {^(INV|BUF)} $master]} {
                 set out [output_net $instance]
                 set scan_only 1
@@ -113,15 +160,6 @@ proc readers {name} {
     return $found
 }
 
-proc read_as {readers value} {
-    foreach reader $readers {
-        if {[lindex $reader 1] == $value} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # the complement of a net: the output of an inverter already on it, or of a new one
 proc complement {net cell} {
     set found [$::block findNet $net]
@@ -129,7 +167,7 @@ proc complement {net cell} {
         return [gate $cell INVx2 [list A $net]]
     }
     foreach iterm [input_pins $found] {
-        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        if {[string match INV* [master_of [$iterm getInst]]]} {
             return [[output_net [$iterm getInst]] getName]
         }
     }
@@ -161,14 +199,6 @@ proc move {iterm net} {
     lappend ::reconnect [dict create instance [[$iterm getInst] getName] pin [[$iterm getMTerm] getName] net $net]
 }
 
-# readers of the value take `true`, readers of the complement take `false`
-proc redirect {readers true false} {
-    foreach reader $readers {
-        lassign $reader iterm value
-        move $iterm [expr {$value ? $true : $false}]
-    }
-}
-
 # cells that a net reaches through at most `depth` cells
 proc downstream {instances depth} {
     set reached $instances
@@ -186,13 +216,14 @@ proc downstream {instances depth} {
     return $reached
 }
 
-# readers on candidate 0's index logic move to the nets of candidate 0, the others to those of candidate 1.
-# A reader whose cell feeds both is copied, and the copy drives candidate 1's loads.
-proc split_candidates {readers nets_0 nets_1 cone} {
+# readers on candidate 0's index logic keep their net, the others move to candidate 1's net. A reader whose
+# cell feeds both is copied, and the copy drives candidate 1's loads.
+proc split_candidates {readers net_1 cone} {
     foreach reader $readers {
         lassign $reader iterm value
-        set net_0 [lindex $nets_0 $value]
-        set net_1 [lindex $nets_1 $value]
+        if {$value} {
+            error "eco1: a reader of mb_type's increment takes the value, not the complement"
+        }
         set instance [$iterm getInst]
         set loads_1 {}
         set loads_0 0
@@ -204,39 +235,50 @@ proc split_candidates {readers nets_0 nets_1 cone} {
             }
         }
         if {![llength $loads_1]} {
-            move $iterm $net_0
-        } elseif {!$loads_0} {
+            continue
+        }
+        if {!$loads_0} {
             move $iterm $net_1
-        } else {
-            set copy [$instance getName]_candidate_1
-            set pins [dict create]
-            foreach other [$instance getITerms] {
-                if {[$other isInputSignal]} {
-                    dict set pins [[$other getMTerm] getName] [[$other getNet] getName]
-                } elseif {[$other isOutputSignal]} {
-                    dict set pins [[$other getMTerm] getName] $copy
-                }
+            continue
+        }
+        set copy [$instance getName]_candidate_1
+        set pins [dict create]
+        foreach other [$instance getITerms] {
+            if {[$other isInputSignal]} {
+                dict set pins [[$other getMTerm] getName] [[$other getNet] getName]
+            } elseif {[$other isOutputSignal]} {
+                dict set pins [[$other getMTerm] getName] $copy
             }
-            dict set pins [[$iterm getMTerm] getName] $net_1
-            lappend ::nets $copy
-            lappend ::cells [dict create name ${copy}_driver master [[$instance getMaster] getName] pins $pins]
-            foreach load $loads_1 {
-                move $load $copy
-            }
-            move $iterm $net_0
+        }
+        dict set pins [[$iterm getMTerm] getName] $net_1
+        lappend ::nets $copy
+        lappend ::cells [dict create name ${copy}_driver master [master_of $instance] pins $pins]
+        foreach load $loads_1 {
+            move $load $copy
         }
     }
 }
 
-# the 6-bit increment of a motion vector magnitude, from the complements of its bits: 0 below 3, 1 up to 32
-# and 2 above. Gives the high bit inverted, and the low bit as it is or inverted.
-proc magnitude_increment {name bits low_master} {
+# the increment of a magnitude clamped to 33: 2 for 33, 1 from 3 to 32, 0 below 3. Gives the high bit inverted
+# and the low bit as it is.
+proc clamped_from_complements {name bits} {
     lassign $bits b0 b1 b2 b3 b4 b5
-    set low_zero [gate ${name}_low_zero AND5x1 [list A $b0 B $b1 C $b2 D $b3 E $b4]]
-    set high [gate ${name}_high_inverted OR2x2 [list A $b5 B $low_zero]]
+    set high [gate ${name}_high_inverted OR2x2 [list A $b5 B $b0]]
     set upper_zero [gate ${name}_upper_zero AND4x1 [list A $b2 B $b3 C $b4 D $b5]]
-    set three_or_more [gate ${name}_three_or_more OAI21x1 [list A1 $b0 A2 $b1 B $upper_zero]]
-    set low [gate ${name}_low $low_master [list A $three_or_more B $high]]
+    set three [gate ${name}_three_or_more OAI21x1 [list A1 $b0 A2 $b1 B $upper_zero]]
+    set low [gate ${name}_low AND2x2 [list A $three B $high]]
+    return [list $high $low]
+}
+
+# the same from the adder's top operand, whose terms come as the complement for bits 0, 2, 4 and as the value
+# for bits 1, 3, 5. Gives both bits inverted.
+proc clamped_from_terms {name terms} {
+    lassign $terms b0_inverted b1 b2_inverted b3 b4_inverted b5
+    set b0 [complement $b0_inverted ${name}_bit_0]
+    set high [gate ${name}_high_inverted NAND2x2 [list A $b5 B $b0]]
+    set none [gate ${name}_none AOI211x1 [list A1 $b0 A2 $b1 B $b3 C $b5]]
+    set three [gate ${name}_three_or_more NAND3x1 [list A $b2_inverted B $b4_inverted C $none]]
+    set low [gate ${name}_low_inverted NAND2x2 [list A $three B $high]]
     return [list $high $low]
 }
 
@@ -244,73 +286,86 @@ set engines [llength [lsearch -all -glob [dict keys $registers] {g_engine*.u_syn
 for {set engine 0} {$engine < $engines} {incr engine} {
     set store [format {g_engine[%d].u_engine.u_neighbor_store.} $engine]
     set parser [format {g_engine[%d].u_engine.u_syntax_parser.} $engine]
-    set here [format {g_engine\[%d\].u_engine.u_syntax_parser.} $engine]
-    set store_here [format {g_engine\[%d\].u_engine.u_neighbor_store.} $engine]
+    set here [format {g_engine\[%d\].u_engine.u_neighbor_store.} $engine]
 
-    # flop outputs, each the complement of its register
-    set left_absent [[inverted ${store}left_available] getName]
-    set top_absent [[inverted ${store}top_available] getName]
-    foreach bit {1 2 9 10 11 12 13 14 15 16 17 18 19 20} {
-        set left_field($bit) [[inverted ${store}snapshot\[$bit\]] getName]
+    # the layer bin
+    # the layer flop's D is its reset term and an AO332 whose B group loads the bin when the layer bin fires.
+    # The two conditions of that group reappear inverted in the hold groups, the bin does not.
+    set layer_mux ""
+    set layer_d [driver [pin_net [register ${parser}layer] D]]
+    foreach iterm [$layer_d getITerms] {
+        if {[$iterm isInputSignal] && [string match AO332* [master_of [driver [$iterm getNet]]]]} {
+            set layer_mux [driver [$iterm getNet]]
+        }
     }
-    for {set bit 0} {$bit < 16} {incr bit} {
-        set sum($bit) [[inverted ${store}increments\[$bit\]] getName]
+    if {$layer_mux eq ""} {
+        error "eco1: the layer flop of engine $engine is not loaded through an AO332"
     }
-    # the flops' own inverters are in their hold loops and are weak, so the new gates take inverters of
-    # their own
-    set left_present [gate ${here}left_present INVx3 [list A $left_absent]]
-    set top_present [gate ${here}top_present INVx2 [list A $top_absent]]
-    set left_type_bit [complement $left_field(2) ${here}left_type_bit]
-    set layer_high [gate ${here}layer_increment_high INVx2 [list A $sum(15)]]
-    set layer_low [gate ${here}layer_increment_low INVx2 [list A $sum(14)]]
+    set held {}
+    foreach pin {A1 A2 A3 C1 C2} {
+        lappend held [lindex [source_of [pin_net $layer_mux $pin]] 0]
+    }
+    set conditions {}
+    set bin ""
+    foreach pin {B1 B2 B3} {
+        set net [pin_net $layer_mux $pin]
+        if {[lindex [source_of $net] 0] in $held} {
+            lappend conditions [$net getName]
+        } else {
+            set bin [$net getName]
+        }
+    }
+    if {$bin eq "" || [llength $conditions] != 2} {
+        error "eco1: no single bin among the layer flop's loads in engine $engine"
+    }
+    set decide [gate ${here}layer_load AND2x2 [list A [lindex $conditions 0] B [lindex $conditions 1]]]
 
-    # the layer is the last select of every result, through buffers of its own so that the layer flop keeps
-    # its base load
-    set layer_inverted [[inverted ${parser}layer] getName]
-    set layer [gate ${here}layer_buffered INVx8 [list A $layer_inverted]]
-    set other [gate ${here}layer_other BUFx8 [list A $layer_inverted]]
-
-    # neighbors that match each value of the layer
+    # neighbors of the other layer
     # the top record's layer is gone from the base, so it comes from the registered layer sum once the left
-    # neighbor's part is known: top layer = sum[1] | sum[0] & !left layer
-    set left_1 [gate ${here}left_match_1 NOR2x2 [list A $left_absent B $left_field(1)]]
-    set left_0 [gate ${here}left_match_0 AND2x4 [list A $left_present B $left_field(1)]]
-    set left_1_inverted [gate ${here}left_match_1_inverted OR2x4 [list A $left_absent B $left_field(1)]]
-    set left_0_inverted [gate ${here}left_match_0_inverted NAND2x2 [list A $left_present B $left_field(1)]]
-    set top_1 [gate ${here}top_match_1 AO21x2 [list A1 $layer_low A2 $left_1_inverted B $layer_high]]
-    set top_1_inverted [gate ${here}top_match_1_inverted OA21x2 [list A1 $sum(14) A2 $left_1 B $sum(15)]]
-    set top_0 [gate ${here}top_match_0 OA211x2 [list A1 $sum(14) A2 $left_1 B $sum(15) C $top_present]]
-    set top_0_inverted [gate ${here}top_match_0_inverted AO211x2 [list A1 $layer_low A2 $left_1_inverted B $top_absent C $layer_high]]
+    # neighbor's part is known: top layer = sum[1] | sum[0] & !(left available & left layer)
+    set left_absent [[inverted ${store}left_available] getName]
+    set left_layer_inverted [[inverted ${store}snapshot\[1\]] getName]
+    set sum_low_inverted [[inverted ${store}increments\[14\]] getName]
+    set sum_high_inverted [[inverted ${store}increments\[15\]] getName]
+    set left_present [[lindex [hold_pin ${store}left_available] 0] getNet]
+    set top_present [[lindex [hold_pin ${store}top_available] 0] getNet]
+    set left_differs [gate ${here}left_differs XNOR2x2 [list A $bin B $left_layer_inverted]]
+    set left_roi [gate ${here}left_roi NOR2x1 [list A $left_absent B $left_layer_inverted]]
+    set top_layer_inverted [gate ${here}top_layer_inverted OA21x2 [list A1 $sum_low_inverted A2 $left_roi \
+        B $sum_high_inverted]]
+    set top_differs [gate ${here}top_differs XNOR2x2 [list A $bin B $top_layer_inverted]]
 
-    # availability of the coded block flag contexts
-    set left_kept [gate ${here}left_kept AO22x2 [list A1 $layer A2 $left_1 B1 $other B2 $left_0]]
-    set left_dropped [gate ${here}left_dropped AO22x2 [list A1 $layer A2 $left_1_inverted B1 $other B2 $left_0_inverted]]
-    set top_kept [gate ${here}top_kept AO22x2 [list A1 $layer A2 $top_1 B1 $other B2 $top_0]]
-    set top_dropped [gate ${here}top_dropped AO22x2 [list A1 $layer A2 $top_1_inverted B1 $other B2 $top_0_inverted]]
-    redirect [readers ${store}left_available] $left_kept $left_dropped
-    redirect [readers ${store}top_available] $top_kept $top_dropped
+    # one neighbor alone is kept where the two have different layers: the left one where the top one differs
+    # from the bin, the top one where the left one does
+    set layers_differ [gate ${here}layers_differ XOR2x1 [list A $left_layer_inverted B $top_layer_inverted]]
+    set keep_sum [gate ${here}keep_sum OAI21x1 [list A1 $left_differs A2 $top_differs B $decide]]
+    set keep_left_alone [gate ${here}keep_left_alone AND4x1 [list A $decide B [$left_present getName] \
+        C $layers_differ D $top_differs]]
+    set keep_top_alone [gate ${here}keep_top_alone AND4x1 [list A $decide B [$top_present getName] \
+        C $layers_differ D $left_differs]]
+    set drop_sum [gate ${here}drop_sum OA21x2 [list A1 $left_differs A2 $top_differs B $decide]]
+    set drop_left_alone [gate ${here}drop_left_alone INVx1 [list A $keep_left_alone]]
+    set drop_top_alone [gate ${here}drop_top_alone INVx1 [list A $keep_top_alone]]
 
-    # per-neighbor bits of the increments, each one gate from the match and layer nets
-    foreach {bit side label} {7 left luma_left0 6 left luma_left2 5 top luma_top0 4 top luma_top1
-                              3 top chroma_increment0_top 2 left chroma_increment0_left
-                              1 top chroma_increment1_top 0 left chroma_increment1_left} {
-        set readers [readers ${store}increments\[$bit\]]
-        set true ""
-        set false ""
-        if {[read_as $readers 1]} {
-            set flag [complement $sum($bit) ${here}${label}_flag]
-            set true [gate ${here}$label AO33x2 [list A1 $flag A2 [set ${side}_1] A3 $layer \
-                B1 $flag B2 [set ${side}_0] B3 $other]]
+    # availability and the flags of one neighbor each, dropped in their own hold loop
+    set sides [list left_available $left_differs top_available $top_differs]
+    foreach bit {7 6 5 4 3 2 1 0} side {left left top top top left top left} {
+        lappend sides increments\[$bit\] [set ${side}_differs]
+    }
+    foreach {name differs} $sides {
+        lassign [hold_pin ${store}$name] iterm value
+        set label [string map {[ _ ] {}} $name]
+        set own [[inverted ${store}$name] getName]
+        if {$value} {
+            set kept [gate ${here}${label}_kept AOI21x1 [list A1 $decide A2 $differs B $own]]
+        } else {
+            set kept [gate ${here}${label}_kept_inverted AO21x2 [list A1 $decide A2 $differs B $own]]
         }
-        if {[read_as $readers 0]} {
-            set false [gate ${here}${label}_inverted OA33x2 [list A1 $sum($bit) A2 [set ${side}_1_inverted] A3 $other \
-                B1 $sum($bit) B2 [set ${side}_0_inverted] B3 $layer]]
-        }
-        redirect $readers $true $false
+        move $iterm $kept
     }
 
     # top neighbor's own mvd increments
-    # the terms next_top_ok ? next_top_record : 0 are the adder's top operand, each one AO or OAI cell that
+    # the terms next_top_ok ? next_top_record : 0 are the adder's top operand, each one OA22 or OAI22 cell that
     # reads the line word's flop and the two shared selects. The new flops load with the enable of
     # top_record[21], whose hold mux is an AO32, and join its clock leaf, as the register loads on advance alone.
     set selects [dict create]
@@ -322,12 +377,12 @@ for {set engine 0} {$engine < $engines} {incr engine} {
             set queue [lassign $queue net]
             foreach iterm [input_pins [$block findNet $net]] {
                 set instance [$iterm getInst]
-                set master [[$instance getMaster] getName]
+                set master [master_of $instance]
                 if {[regexp {^(OA22|OAI22)x} $master]} {
                     lappend operand_cells($engine,$bit) [list $instance [[$iterm getMTerm] getName]]
                     foreach pin {A1 A2 B1 B2} {
                         if {$pin ne [[$iterm getMTerm] getName]} {
-                            dict incr selects [[[$instance findITerm $pin] getNet] getName]
+                            dict incr selects [[pin_net $instance $pin] getName]
                         }
                     }
                 } elseif {[regexp {^(BUF|HB)} $master]} {
@@ -341,20 +396,20 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     if {[lindex $shared 1] != 12 || [lindex $shared 3] != 12} {
         error "eco1: the top operand's selects of engine $engine are not shared by all twelve bits"
     }
-    foreach bit {9 10 11 12 13 14 15 16 17 18 19 20} {
+    foreach bit {9 10 11 12 13 14 15 16 17 18 19 20} polarity {0 1 0 1 0 1 0 1 0 1 0 1} {
         set term ""
         foreach candidate $operand_cells($engine,$bit) {
             lassign $candidate instance pin
             set pins {}
             foreach other_pin {A1 A2 B1 B2} {
-                lappend pins [[[$instance findITerm $other_pin] getNet] getName]
+                lappend pins [[pin_net $instance $other_pin] getName]
             }
             if {[lindex $select_nets 0] in $pins && [lindex $select_nets 1] in $pins} {
-                set term [[output_net $instance] getName]
                 # an OA22 of the complements gives the complement of the term, an OAI22 the term
-                if {[string match OAI22* [[$instance getMaster] getName]]} {
-                    set term [complement $term ${store_here}top_term_${bit}_inverted]
+                if {[string match OAI22* [master_of $instance]] != $polarity} {
+                    error "eco1: the adder term of next_top\[$bit\] in engine $engine has another polarity"
                 }
+                set term [[output_net $instance] getName]
             }
         }
         if {$term eq ""} {
@@ -363,74 +418,128 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         set top_term($bit) $term
     }
     set model [register ${store}top_record\[21\]]
-    set enable_mux [driver [[$model findITerm D] getNet]]
-    if {![string match AO32* [[$enable_mux getMaster] getName]]} {
+    set enable_mux [driver [pin_net $model D]]
+    if {![string match AO32* [master_of $enable_mux]]} {
         error "eco1: top_record\[21\] is not loaded through an AO32"
     }
-    set enable [[[$enable_mux findITerm A2] getNet] getName]
-    set hold [[[$enable_mux findITerm B2] getNet] getName]
+    set enable [[pin_net $enable_mux A2] getName]
+    set hold [[pin_net $enable_mux B2] getName]
     foreach component {0 1} first {9 15} high_index {3 1} low_index {2 0} {
-        set bits {}
+        set terms {}
         for {set bit $first} {$bit < $first + 6} {incr bit} {
-            lappend bits $top_term($bit)
+            lappend terms $top_term($bit)
         }
-        lassign [magnitude_increment ${store_here}top_mvd_$component $bits NAND2x2] high low
+        # the flops take the inverted bits, so that they hold the increments as the RTL register does
+        lassign [clamped_from_terms ${here}top_mvd_$component $terms] high low
         foreach index [list $high_index $low_index] value [list $high $low] {
             set name [format {g_engine\[%d\].u_engine.u_neighbor_store.top_mvd_increments\[%d\]$_DFFE_PP_} $engine $index]
-            set next ${store_here}top_mvd_increments_${index}_next
-            set top_mvd($index) [flop $name ${store_here}top_mvd_increments_${index}_inverted [list D $next] $model]
-            gate $next OAI22x1 [list A1 $hold A2 $value B1 $enable B2 $top_mvd($index)]
+            set next ${here}top_mvd_increments_${index}_next
+            set top_mvd_inverted($index) [flop $name ${here}top_mvd_increments_${index}_inverted [list D $next] $model]
+            gate $next OAI22x1 [list A1 $hold A2 $value B1 $enable B2 $top_mvd_inverted($index)]
         }
     }
 
-    # motion vector increments
-    # for each value of the layer, one AO222 of the registered sum, the left and the top increments, selected by
-    # the neighbors that match it: both (sum), the left alone, the top alone. The layer picks one last.
-    set any_layer [gate ${here}layer_increment_nonzero NAND2x2 [list A $sum(15) B $sum(14)]]
-    set both_1 [gate ${here}select_sum_1 NOR2x2 [list A $left_1_inverted B $sum(15)]]
-    set left_only_1 [gate ${here}select_left_1 NOR2x2 [list A $left_1_inverted B $layer_high]]
-    set top_only_1 [gate ${here}select_top_1 AND2x2 [list A $left_1_inverted B $any_layer]]
-    set both_0 [gate ${here}select_sum_0 AND4x2 [list A $left_0 B $top_present C $sum(15) D $sum(14)]]
-    set left_only_0 [gate ${here}select_left_0 OA21x2 [list A1 $top_absent A2 $any_layer B $left_0]]
-    set left_and_top_absent [gate ${here}left_absent_top_single AND2x2 [list A $left_absent B $sum(14)]]
-    set top_only_0 [gate ${here}select_top_0 OA211x2 [list A1 $left_1 A2 $left_and_top_absent B $sum(15) C $top_present]]
-    foreach component {0 1} high_bit {11 9} low_bit {10 8} first {9 15} high_index {3 1} low_index {2 0} {
-        set left_bits {}
+    # mvd increments, dropped in their own hold loop: the registered sum where both neighbors are kept, the
+    # left or the top neighbor's own increment where only that one is, else 0. The high bits' load muxes read
+    # the complement, which an OA222 of the complements gives.
+    foreach component {0 1} first {9 15} high_bit {11 9} low_bit {10 8} high_index {3 1} low_index {2 0} {
+        set bits {}
         for {set bit $first} {$bit < $first + 6} {incr bit} {
-            lappend left_bits $left_field($bit)
+            lappend bits [[inverted ${store}snapshot\[$bit\]] getName]
         }
-        lassign [magnitude_increment ${here}left_mvd_$component $left_bits AND2x2] left_high_inverted left_low
-        set name ${here}mvd_increment_${component}
-        set left_high [gate ${name}_left_high INVx2 [list A $left_high_inverted]]
-        foreach kind {high low} bit [list $high_bit $low_bit] index [list $high_index $low_index] polarity {0 1} {
-            set top [gate ${name}_top_$kind INVx2 [list A $top_mvd($index)]]
-            set registered [complement $sum($bit) ${name}_sum_$kind]
-            set left [set left_$kind]
-            foreach value {0 1} {
-                set choice($value) [gate ${name}_${kind}_$value AO222x2 [list A1 [set both_$value] A2 $registered \
-                    B1 [set left_only_$value] B2 $left C1 [set top_only_$value] C2 $top]]
+        lassign [clamped_from_complements ${here}left_mvd_$component $bits] left_high_inverted left_low
+        foreach bit [list $high_bit $low_bit] index [list $high_index $low_index] {
+            lassign [hold_pin ${store}increments\[$bit\]] iterm value
+            set own_inverted [[inverted ${store}increments\[$bit\]] getName]
+            if {$value} {
+                if {$bit != $low_bit} {
+                    error "eco1: the load mux of increments\[$bit\] in engine $engine reads the value"
+                }
+                set own [[$iterm getNet] getName]
+                set top [gate ${here}top_mvd_increments_$index INVx1 [list A $top_mvd_inverted($index)]]
+                set kept [gate ${here}increments_${bit}_kept AO222x2 [list A1 $keep_sum A2 $own \
+                    B1 $keep_left_alone B2 $left_low C1 $keep_top_alone C2 $top]]
+            } else {
+                if {$bit != $high_bit} {
+                    error "eco1: the load mux of increments\[$bit\] in engine $engine reads the complement"
+                }
+                set kept [gate ${here}increments_${bit}_kept_inverted OA222x2 [list A1 $drop_sum A2 $own_inverted \
+                    B1 $drop_left_alone B2 $left_high_inverted C1 $drop_top_alone C2 $top_mvd_inverted($index)]]
             }
-            set readers [readers ${store}increments\[$bit\]]
-            set true ""
-            set false ""
-            if {[read_as $readers 1]} {
-                set true [gate ${name}_$kind AO22x2 [list A1 $layer A2 $choice(1) B1 $other B2 $choice(0)]]
-            }
-            if {[read_as $readers 0]} {
-                set false [gate ${name}_${kind}_inverted AOI22x1 [list A1 $layer A2 $choice(1) B1 $other B2 $choice(0)]]
-            }
-            redirect $readers $true $false
+            move $iterm $kept
         }
     }
 
     # mb_type's first context for each value of the layer bin
-    # the two candidates' index logic shares cells in the base. Candidate 0's is the one that the mvd_x
-    # increment also reaches within two cells, since only candidate 0 leads to mvd_x.
-    set type_left_1 [gate ${here}type_left_1 NOR2x1 [list A $left_1_inverted B $left_field(2)]]
-    set type_left_0 [gate ${here}type_left_0 NOR2x1 [list A $left_0_inverted B $left_field(2)]]
-    set top_type_inverted [gate ${here}top_type_inverted OA221x2 [list A1 $sum(12) A2 $left_present B1 $sum(12) B2 $left_type_bit C $sum(13)]]
-    set type_top_1 [gate ${here}type_top_1 NOR2x1 [list A $top_1_inverted B $top_type_inverted]]
-    set type_top_0 [gate ${here}type_top_0 NOR2x1 [list A $top_0_inverted B $top_type_inverted]]
+    # increments[13:12] keeps its load mux and takes the count of background neighbors, and the new register
+    # roi_type_increment counts the ROI neighbors. Each neighbor's term comes from the base's sums: the AO32 of
+    # increments[13] and [15] load the NOR2 of the complements of the two neighbors' mb_type and layer terms.
+    set type_high [pin_net [driver [pin_net [register ${store}increments\[13\]] D]] A3]
+    set type_low [pin_net [driver [pin_net [register ${store}increments\[12\]] D]] A3]
+    set layer_high [pin_net [driver [pin_net [register ${store}increments\[15\]] D]] A3]
+    foreach net [list $type_high $layer_high] {
+        if {![string match NOR2* [master_of [driver $net]]]} {
+            error "eco1: the high bit of a neighbor sum in engine $engine is not a NOR2"
+        }
+    }
+    # the left neighbor's terms read the complement of next_left, which the load mux of left_available reads
+    # through a NOR2 that top_available's does not share
+    set left_load [driver [pin_net [driver [pin_net [register ${store}left_available] D]] A2]]
+    set top_load [driver [pin_net [driver [pin_net [register ${store}top_available] D]] A2]]
+    set top_inputs [list [pin_net $top_load A] [pin_net $top_load B]]
+    set not_left ""
+    foreach pin {A B} {
+        if {[pin_net $left_load $pin] ni $top_inputs} {
+            set not_left [pin_net $left_load $pin]
+        }
+    }
+    set terms [dict create]
+    foreach sum {type layer} {
+        set high [driver [set ${sum}_high]]
+        foreach pin {A B} {
+            set term [pin_net $high $pin]
+            set side top
+            foreach iterm [[driver $term] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] eq $not_left} {
+                    set side left
+                }
+            }
+            dict set terms $side,$sum [$term getName]
+        }
+        if {![dict exists $terms left,$sum] || ![dict exists $terms top,$sum]} {
+            error "eco1: the $sum sum of engine $engine has no left and top term"
+        }
+    }
+    set left_roi_type [gate ${here}left_roi_type NOR2x1 [list A [dict get $terms left,type] \
+        B [dict get $terms left,layer]]]
+    set top_roi_type [gate ${here}top_roi_type NOR2x1 [list A [dict get $terms top,type] \
+        B [dict get $terms top,layer]]]
+    set roi_low [gate ${here}roi_type_low XOR2x1 [list A $left_roi_type B $top_roi_type]]
+    set background_high [gate ${here}background_type_high AND3x1 [list A [$type_high getName] \
+        B [dict get $terms left,layer] C [dict get $terms top,layer]]]
+    set background_low [gate ${here}background_type_low XOR2x1 [list A [$type_low getName] B $roi_low]]
+    move [[driver [pin_net [register ${store}increments\[13\]] D]] findITerm A3] $background_high
+    move [[driver [pin_net [register ${store}increments\[12\]] D]] findITerm A3] $background_low
+
+    # the new register loads as increments[13] does, whose AO32 loads the value with A1 & A2, holds with B2 and
+    # clears at the slice start. Its flops take the inverted value through an OAI22, which holds on B2 and loads
+    # on A1 = !B2, and the value is cleared with A2 first.
+    set model [register ${store}increments\[13\]]
+    set load_mux [driver [pin_net $model D]]
+    set load_any [[pin_net $load_mux A1] getName]
+    set no_start [[pin_net $load_mux A2] getName]
+    set hold_type [[pin_net $load_mux B2] getName]
+    set roi_high_inverted [gate ${here}roi_type_high_inverted NAND3x1 [list A $left_roi_type B $top_roi_type C $no_start]]
+    set roi_low_inverted [gate ${here}roi_type_low_inverted NAND2x2 [list A $roi_low B $no_start]]
+    foreach index {1 0} value [list $roi_high_inverted $roi_low_inverted] {
+        set name [format {g_engine\[%d\].u_engine.u_neighbor_store.roi_type_increment\[%d\]$_DFFE_PP_} $engine $index]
+        set next ${here}roi_type_increment_${index}_next
+        set roi_type($index) [flop $name ${here}roi_type_increment_${index}_inverted [list D $next] $model]
+        gate $next OAI22x1 [list A1 $hold_type A2 $value B1 $load_any B2 $roi_type($index)]
+    }
+
+    # the readers of increments[13:12] on candidate 1's index logic move to the new register. Candidate 0's are
+    # those that the mvd_x increment also reaches within two cells, since only candidate 0 leads to mvd_x.
     set mvd_x {}
     foreach bit {10 11} {
         foreach reader [readers ${store}increments\[$bit\]] {
@@ -438,18 +547,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         }
     }
     set candidate_0 [downstream $mvd_x 2]
-    foreach bit {12 13} kind {low high} true_master {XOR2x2 AND2x2} false_master {XNOR2x2 NAND2x2} {
-        set readers [readers ${store}increments\[$bit\]]
-        foreach value {0 1} {
-            set nets_$value {"" ""}
-            foreach polarity {0 1} master [list $false_master $true_master] suffix {_inverted ""} {
-                if {[read_as $readers $polarity]} {
-                    lset nets_$value $polarity [gate ${here}first_type_${value}_${kind}$suffix $master \
-                        [list A [set type_left_$value] B [set type_top_$value]]]
-                }
-            }
-        }
-        split_candidates $readers $nets_0 $nets_1 $candidate_0
+    foreach bit {12 13} index {0 1} {
+        split_candidates [readers ${store}increments\[$bit\]] $roi_type($index) $candidate_0
     }
 }
 

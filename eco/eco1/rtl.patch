@@ -1,142 +1,205 @@
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 59d3ce6..b72afac 100644
+index 59d3ce6..9e9d30b 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -206,6 +206,8 @@ module engine (
-   logic        top_available;
+@@ -207,6 +207,9 @@ module engine (
    logic [30:0] left_record;
    logic [30:0] top_record;
-+  logic [20:0] left_fields;
-+  logic [3:0]  top_mvd_increments;
    logic [15:0] increments;
++  logic [1:0]  roi_type_increment;
++  logic        layer_load;
++  logic        layer_bin;
    logic [1:0]  next_skip_increment;
    logic [1:0]  next_layer_increment;
-@@ -237,6 +239,8 @@ module engine (
-     .top_available(top_available),
+   logic        macroblock_advance;
+@@ -238,6 +241,7 @@ module engine (
      .left_record(left_record),
      .top_record(top_record),
-+    .left_fields(left_fields),
-+    .top_mvd_increments(top_mvd_increments),
      .increments(increments),
++    .roi_type_increment(roi_type_increment),
      .next_skip_increment(next_skip_increment),
      .next_layer_increment(next_layer_increment),
-@@ -279,6 +283,8 @@ module engine (
-     .top_available(top_available),
+     .op_regular(op_regular),
+@@ -253,6 +257,8 @@ module engine (
+     .list_start(list_start),
+     .list_select(list_select),
+     .list_bank(list_bank),
++    .layer_load(layer_load),
++    .layer_bin(layer_bin),
+     .macroblock_advance(macroblock_advance),
+     .record_right(record_right),
+     .record_bottom(record_bottom),
+@@ -273,6 +279,8 @@ module engine (
+     .ready(neighbors_ready),
+     .start(start),
+     .advance(macroblock_advance),
++    .layer_load(layer_load),
++    .layer_bin(layer_bin),
+     .record_right(record_right),
+     .record_bottom(record_bottom),
+     .left_available(left_available),
+@@ -280,6 +288,7 @@ module engine (
      .left_record(left_record),
      .top_record(top_record),
-+    .left_fields(left_fields),
-+    .top_mvd_increments(top_mvd_increments),
      .increments(increments),
++    .roi_type_increment(roi_type_increment),
      .next_skip_increment(next_skip_increment),
      .next_layer_increment(next_layer_increment),
+     .address(address)
 diff --git a/rtl/neighbor_store.sv b/rtl/neighbor_store.sv
-index 45ad911..5fdea67 100644
+index 45ad911..d95308c 100644
 --- a/rtl/neighbor_store.sv
 +++ b/rtl/neighbor_store.sv
-@@ -16,6 +16,8 @@ module neighbor_store (
-   output logic        top_available,
+@@ -9,6 +9,8 @@ module neighbor_store (
+ 
+   input  logic        start,
+   input  logic        advance,
++  input  logic        layer_load,
++  input  logic        layer_bin,
+   input  logic [30:0] record_right,
+   input  logic [30:0] record_bottom,
+ 
+@@ -17,6 +19,7 @@ module neighbor_store (
    output logic [30:0] left_record,
    output logic [30:0] top_record,
-+  output logic [20:0] left_fields,
-+  output logic [3:0]  top_mvd_increments,
    output logic [15:0] increments,
++  output logic [1:0]  roi_type_increment,
    output logic [1:0]  next_skip_increment,
    output logic [1:0]  next_layer_increment,
-@@ -124,6 +126,10 @@ module neighbor_store (
+   output logic [15:0] address
+@@ -35,6 +38,7 @@ module neighbor_store (
+   logic        write_go;
+   logic [7:0]  write_column;
+   logic [30:0] snapshot;
++  logic [3:0]  top_mvd_increments;
+   logic [63:0] line_rdata;
+ 
+   always_ff @(posedge clk) begin
+@@ -104,6 +108,7 @@ module neighbor_store (
+   logic [6:0]  next_mvd_x;
+   logic [6:0]  next_mvd_y;
+   logic [15:0] next_increments;
++  logic [1:0]  next_roi_type;
+ 
+   assign next_mvd_x = (next_left ? {1'b0, record_right[14:9]} : 7'd0)
+                     + (next_top_ok ? {1'b0, next_top_record[14:9]} : 7'd0);
+@@ -111,7 +116,8 @@ module neighbor_store (
+                     + (next_top_ok ? {1'b0, next_top_record[20:15]} : 7'd0);
+   assign next_increments = {
+     layer_increment_now,
+-    2'(next_left && record_right[2]) + 2'(next_top_ok && next_top_record[2]),
++    2'(next_left && record_right[2] && !record_right[1])
++      + 2'(next_top_ok && next_top_record[2] && !next_top_record[1]),
+     mvd_increment(next_mvd_x),
+     mvd_increment(next_mvd_y),
+     next_left && !record_right[4],
+@@ -124,6 +130,45 @@ module neighbor_store (
      next_left && record_right[8:7] == 2'd2
    };
  
-+  // the left record's macroblock fields are unused in the base and removed in synthesis, while
-+  // the snapshot holds the same bits from the same advance and is kept
-+  assign left_fields = snapshot[20:0];
++  // mb_type's first context needs the neighbors of each layer before the layer bin is decoded, so
++  // increments[13:12] counts the background neighbors and this register the ROI neighbors
++  assign next_roi_type = 2'(next_left && record_right[2] && record_right[1])
++                       + 2'(next_top_ok && next_top_record[2] && next_top_record[1]);
++
++  // the magnitudes are clamped to 33, so bits 5 and 0 together mean a value above 32
++  function automatic logic [1:0] clamped_increment(input logic [5:0] value);
++    clamped_increment = value[5] && value[0] ? 2'd2 : (value >= 6'd3 ? 2'd1 : 2'd0);
++  endfunction
++
++  // a neighbor of the other layer is dropped once the layer bin is decoded. The left neighbor's
++  // fields come from the snapshot, which the same advance loads with the same bits, because
++  // synthesis removes them from left_record. The top record's layer flag is removed too, so it
++  // follows from the registered layer sum once the left neighbor's part is known.
++  logic       left_layer;
++  logic       top_layer;
++  logic       left_differs;
++  logic       top_differs;
++  logic       keep_sum;
++  logic       keep_left_alone;
++  logic       keep_top_alone;
++  logic [3:0] left_mvd_increments;
++  logic [3:0] kept_mvd_increments;
++  logic [7:0] kept_flags;
++
++  assign left_layer = snapshot[1];
++  assign top_layer = increments[15] || (increments[14] && !(left_available && left_layer));
++  assign left_differs = layer_bin != left_layer;
++  assign top_differs = layer_bin != top_layer;
++  assign keep_sum = !left_differs && !top_differs;
++  assign keep_left_alone = left_available && !left_differs && top_differs;
++  assign keep_top_alone = top_available && left_differs && !top_differs;
++  assign left_mvd_increments = {clamped_increment(snapshot[14:9]), clamped_increment(snapshot[20:15])};
++  assign kept_mvd_increments = ({4{keep_sum}} & increments[11:8])
++                             | ({4{keep_left_alone}} & left_mvd_increments)
++                             | ({4{keep_top_alone}} & top_mvd_increments);
++  assign kept_flags = increments[7:0] & ~{left_differs, left_differs, top_differs, top_differs,
++                                          top_differs, left_differs, top_differs, left_differs};
 +
    // the word of the column after the next is read a cycle after each advance and the finished
    // macroblock is written a cycle later, and with one or two columns the word read is the one
    // about to be written, so it comes from the snapshot
-@@ -168,6 +174,10 @@ module neighbor_store (
+@@ -153,6 +198,7 @@ module neighbor_store (
+       left_available <= 1'b0;
+       top_available <= 1'b0;
+       increments <= 16'd0;
++      roi_type_increment <= 2'd0;
+       read_column <= next_column_of(remainder[7:0]);
+       read_bypass <= 1'b0;
+     end
+@@ -168,15 +214,29 @@ module neighbor_store (
        left_record <= record_right;
        top_record <= next_top_record;
        increments <= next_increments;
-+      // the top record's motion vector fields are removed in synthesis too, and no other register
-+      // holds them once the next column is read, so the top neighbor's own increments are kept
-+      top_mvd_increments <= {mvd_increment(next_top_ok ? {1'b0, next_top_record[14:9]} : 7'd0),
-+                             mvd_increment(next_top_ok ? {1'b0, next_top_record[20:15]} : 7'd0)};
++      roi_type_increment <= next_roi_type;
++      // the top record's magnitudes are removed in synthesis too, and no other register holds them
++      // once the next column is read
++      top_mvd_increments <= {clamped_increment(next_top_ok ? next_top_record[14:9] : 6'd0),
++                             clamped_increment(next_top_ok ? next_top_record[20:15] : 6'd0)};
        snapshot <= record_bottom;
        write_column <= column;
        read_column <= column_after;
+       read_bypass <= columns <= 9'd2;
+     end
++    else if (layer_load) begin
++      // the elements between the advance and the layer bin read none of these
++      left_available <= left_available && !left_differs;
++      top_available <= top_available && !top_differs;
++      increments[11:0] <= {kept_mvd_increments, kept_flags};
++    end
+     if (read_capture)
+       next_top <= read_bypass ? snapshot : line_rdata[30:0];
+   end
+ 
++  // the drop is a third load of the registers above, which an advance or a start would override
++  layer_load_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) layer_load |-> !advance && !start);
++
+   function automatic logic [7:0] next_column_of(input logic [7:0] value);
+     logic [8:0] stepped;
+     stepped = {1'b0, value} + 9'd1;
 diff --git a/rtl/syntax_parser.sv b/rtl/syntax_parser.sv
-index c72374d..332347c 100644
+index c72374d..7461034 100644
 --- a/rtl/syntax_parser.sv
 +++ b/rtl/syntax_parser.sv
-@@ -16,6 +16,8 @@ module syntax_parser (
-   input  logic         top_available,
+@@ -17,6 +17,7 @@ module syntax_parser (
    input  logic [30:0]  left_record,
    input  logic [30:0]  top_record,
-+  input  logic [20:0]  left_fields,
-+  input  logic [3:0]   top_mvd_increments,
    input  logic [15:0]  increments,
++  input  logic [1:0]   roi_type_increment,
    input  logic [1:0]   next_skip_increment,
    input  logic [1:0]   next_layer_increment,
-@@ -213,6 +215,8 @@ module syntax_parser (
-   // increments from the neighbors
-   logic [1:0] layer_increment;
-   logic [1:0] type_increment;
-+  logic [1:0] sum_increment [2];
-+  logic [7:0] flag_increments;
-   logic [1:0] mvd_increment [2];
-   logic       luma_left0;
-   logic       luma_left2;
-@@ -221,12 +225,55 @@ module syntax_parser (
-   logic [1:0] chroma_increment0;
-   logic [1:0] chroma_increment1;
  
--  assign {layer_increment, type_increment, mvd_increment[0], mvd_increment[1], luma_left0, luma_left2,
--          luma_top0, luma_top1, chroma_increment0, chroma_increment1} = increments;
-+  assign {layer_increment, type_increment, sum_increment[0], sum_increment[1], flag_increments} = increments;
+@@ -36,6 +37,9 @@ module syntax_parser (
+   output logic [2:0]   list_select,
+   output logic         list_bank,
+ 
++  output logic         layer_load,
++  output logic         layer_bin,
 +
-+  // neighbors of the same layer
-+  logic left_layer;
-+  logic left_type;
-+  logic top_layer;
-+  logic top_type;
-+  logic left_match [2];
-+  logic top_match [2];
-+  logic left_kept;
-+  logic top_kept;
-+
-+  // the top record's layer flag and mb_type condition are removed in synthesis, so they are taken
-+  // from the registered sums of both neighbors once the left neighbor's part is known
-+  assign left_layer = left_available && left_fields[1];
-+  assign left_type = left_available && left_fields[2];
-+  assign top_layer = layer_increment[1] || (layer_increment[0] && !left_layer);
-+  assign top_type = type_increment[1] || (type_increment[0] && !left_type);
-+
-+  for (genvar v = 0; v < 2; v++) begin : g_match
-+    assign left_match[v] = v ? left_layer : left_available && !left_layer;
-+    assign top_match[v] = v ? top_layer : top_available && !top_layer;
-+  end
-+
-+  assign left_kept = left_match[layer];
-+  assign top_kept = top_match[layer];
-+
-+  assign {luma_left0, luma_left2, luma_top0, luma_top1, chroma_increment0, chroma_increment1}
-+    = flag_increments & {left_kept, left_kept, top_kept, top_kept, top_kept, left_kept, top_kept, left_kept};
-+
-+  // motion vector increments, from the registered sum when both neighbors are kept
-+  function automatic logic [1:0] magnitude_increment(input logic [5:0] value);
-+    magnitude_increment = value < 6'd3 ? 2'd0 : (value <= 6'd32 ? 2'd1 : 2'd2);
-+  endfunction
-+
-+  for (genvar c = 0; c < 2; c++) begin : g_mvd
-+    always_comb begin
-+      case ({top_kept, left_kept})
-+        2'b11: mvd_increment[c] = sum_increment[c];
-+        2'b01: mvd_increment[c] = magnitude_increment(left_fields[9 + 6 * c +: 6]);
-+        2'b10: mvd_increment[c] = top_mvd_increments[2 - 2 * c +: 2];
-+        default: mvd_increment[c] = 2'd0;
-+      endcase
-+    end
-+  end
+   output logic         macroblock_advance,
+   output logic [30:0]  record_right,
+   output logic [30:0]  record_bottom,
+@@ -226,7 +230,7 @@ module syntax_parser (
  
    // first contexts of the elements
    logic [7:0] type_base;
@@ -145,17 +208,19 @@ index c72374d..332347c 100644
    logic [7:0] first_mvd_y;
    logic [7:0] first_luma;
    logic [7:0] first_chroma;
-@@ -238,7 +285,8 @@ module syntax_parser (
+@@ -238,7 +242,10 @@ module syntax_parser (
    logic [2:0] equal_increment;
  
    assign type_base = slice_p ? 8'd16 : 8'd8;
 -  assign first_type = type_base + {6'd0, type_increment};
-+  assign first_type[0] = type_base + {7'd0, left_match[0] && left_fields[2]} + {7'd0, top_match[0] && top_type};
-+  assign first_type[1] = type_base + {7'd0, left_match[1] && left_fields[2]} + {7'd0, top_match[1] && top_type};
++
++  // mb_type's first context is selected while the layer bin is decoded, so each value of the bin has its own
++  assign first_type[0] = type_base + {6'd0, type_increment};
++  assign first_type[1] = type_base + {6'd0, roi_type_increment};
    assign first_mvd_y = 8'd32 + {6'd0, mvd_increment[1]};
    assign first_luma = 8'd40 + {6'd0, luma_left0} + {5'd0, luma_top0, 1'b0};
    assign first_chroma = 8'd44 + {6'd0, chroma_increment0};
-@@ -286,7 +334,7 @@ module syntax_parser (
+@@ -286,7 +293,7 @@ module syntax_parser (
            else begin
              next_element[v] = E_MBTYPE;
              next_count[v] = 6'd0;
@@ -164,20 +229,25 @@ index c72374d..332347c 100644
              next_bank[v] = 1'(v);
            end
          end
-@@ -660,13 +708,13 @@ module syntax_parser (
-       flag_block = next_block;
+@@ -886,11 +893,19 @@ module syntax_parser (
+     coded <= bin_select ? coded_after[!bin_inverted] : coded_after[bin_inverted];
    end
  
--  assign advance_flag = flag_index(after_next[4:0], coded, left_available, left_record, top_available, top_record);
--  assign stay_flag = flag_index(flag_block, coded, left_available, left_record, top_available, top_record);
-+  assign advance_flag = flag_index(after_next[4:0], coded, left_kept, left_record, top_kept, top_record);
-+  assign stay_flag = flag_index(flag_block, coded, left_kept, left_record, top_kept, top_record);
- 
++  assign layer_load = fire && element == E_LAYER;
++  assign layer_bin = bin;
++
++  // the neighbor store drops a neighbor of the other layer as the layer bin fires, and the first
++  // element that reads what it dropped follows mb_type's first bin, in the next cycle at the earliest
++  type_after_layer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    element == E_MBTYPE && $past(element) != E_MBTYPE |-> $past(layer_load));
++
    always_ff @(posedge clk) begin
-     next_flag <= (bin_select ? block_advance_after[!bin_inverted] : block_advance_after[bin_inverted])
-                  ? advance_flag : stay_flag;
--    first_block_flag <= flag_index(first_block, 26'd0, left_available, left_record, top_available, top_record);
-+    first_block_flag <= flag_index(first_block, 26'd0, left_kept, left_record, top_kept, top_record);
+     if (rst || start)
+       layer <= 1'b0;
+-    else if (fire && element == E_LAYER)
+-      layer <= bin;
++    else if (layer_load)
++      layer <= layer_bin;
    end
  
-   assign first_block = cbp_luma[0] ? 5'd0 : cbp_luma[1] ? 5'd4 : cbp_luma[2] ? 5'd8 : cbp_luma[3] ? 5'd12 : 5'd16;
+   logic previous_nonzero_after;
