@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 98cd5d6..58a6918 100644
+index 98cd5d6..1b4920f 100644
 --- a/design.json
 +++ b/design.json
-@@ -55,30 +55,32 @@
+@@ -55,30 +55,34 @@
      "inc": [],
      "timescale": "1ns/1ps",
      "data": [
@@ -24,7 +24,9 @@ index 98cd5d6..58a6918 100644
 +      "eco/eco1/cases/reset",
 +      "eco/eco1/cases/edges",
 +      "eco/eco1/cases/neighbor_layer",
-+      "eco/eco1/cases/left_mvd"
++      "eco/eco1/cases/left_mvd",
++      "eco/eco1/cases/layer_decision",
++      "eco/eco1/cases/layer_reset"
      ],
      "seconds": 10,
      "plusargs": [
@@ -45,17 +47,17 @@ index 98cd5d6..58a6918 100644
 -      "+test=reset_fabric +case=reset",
 -      "+test=reset_core +case=reset"
 +      "+test=layer_switch +case=layer_switch +revision=eco1 +next=neighbor_layer",
-+      "+test=wide +case=wide +revision=eco1",
++      "+test=wide +case=wide +revision=eco1 +next=layer_decision",
 +      "+test=truncated +case=truncated +revision=eco1",
 +      "+test=drop +case=drop +revision=eco1 +next=left_mvd",
-+      "+test=edges +case=edges +gaps=10 +revision=eco1",
++      "+test=edges +case=edges +gaps=10 +revision=eco1 +next=layer_reset",
 +      "+test=reset_fabric +case=reset +revision=eco1",
 +      "+test=reset_core +case=reset +revision=eco1"
      ]
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index e570984..ccc1dac 100644
+index e570984..ba8e9ae 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -67,21 +69,12 @@ index e570984..ccc1dac 100644
    int unsigned seed;
    int reset_at;
    int top_errors = 0;
-@@ -480,25 +482,42 @@ module dingle_ed_tb;
+@@ -480,25 +482,144 @@ module dingle_ed_tb;
      #0.1 first_engine = 4'hf;
    endtask
  
 -  initial begin
 -    int value;
--
--    if (!$value$plusargs("test=%s", test_name))
--      test_name = "workload";
--    if (!$value$plusargs("case=%s", case_name))
--      case_name = test_name;
--    if (!$value$plusargs("seed=%d", seed))
--      seed = 1;
--    if (!$value$plusargs("reset_at=%d", reset_at))
--      reset_at = 100;
 +  // A case of the revision, in eco/REVISION/cases, takes the place of the base case of its name.
 +  function automatic string case_folder(input string name);
 +    string folder;
@@ -104,7 +97,117 @@ index e570984..ccc1dac 100644
 +    scoreboard.read_case(folder);
 +  endtask
  
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
+-    if (!$value$plusargs("case=%s", case_name))
+-      case_name = test_name;
+-    if (!$value$plusargs("seed=%d", seed))
+-      seed = 1;
+-    if (!$value$plusargs("reset_at=%d", reset_at))
+-      reset_at = 100;
++  // A fabric reset is swept over the clk cycles before the entry of a skipped macroblock, which follows its
++  // layer decision by a fixed count. The count starts at the header entry, which is on the core clock like the
++  // abort. An abort that reaches the engine before the decision leaves no entry for the macroblock and one after
++  // it leaves the entry, so the last play without the entry is the one whose abort meets the decision.
++  localparam int LAYER_SWEEP = 24;
++  localparam logic [15:0] LAYER_MARK = 16'd4;
+ 
 -    case (test_name)
++  longint clk_cycle = 0;
++  longint play_header = -1;
++  longint play_mark = -1;
++
++  always @(posedge clk) begin
++    clk_cycle++;
++    for (int queue = 0; queue < 2; queue++) begin
++      logic [127:0] entry;
++      logic taken;
++      entry = queue == 0 ? roi_q_data : bg_q_data;
++      if (queue == 0)
++        taken = roi_q_valid === 1'b1 && roi_q_ready === 1'b1;
++      else
++        taken = bg_q_valid === 1'b1 && bg_q_ready === 1'b1;
++      if (taken && entry[119] && play_header < 0)
++        play_header = clk_cycle;
++      if (taken && entry[116:114] == 3'd1 && entry[113:98] == LAYER_MARK && entry[97] && play_mark < 0)
++        play_mark = clk_cycle;
++    end
++  end
++
++  // the next play starts once the tables are written and the stream is quiet
++  task automatic release_play();
++    int quiet;
++    do
++      @(posedge fabric_clk);
++    while (!(configured && free_engines == ENGINES));
++    quiet = 0;
++    while (quiet < 100) begin
++      @(posedge fabric_clk);
++      quiet = s_axis_tready && !s_axis_tvalid ? quiet + 1 : 0;
++    end
++    play_header = -1;
++    play_mark = -1;
++    hold_starts = 1'b0;
++  endtask
++
++  task automatic layer_reset_sequence();
++    int span;
++    int first;
++    int flip;
++    string outcomes;
++
++    // a play without reset, with table writes, gives the count to the entry. The later plays go without them.
++    release_play();
++    wait (play_mark >= 0);
++    span = int'(play_mark - play_header);
++    wait_finished();
++    hold_starts = 1'b1;
++    sender.tables_kept = 1'b1;
++    sender.replay();
++
++    first = span - LAYER_SWEEP;
++    outcomes = "";
++    for (int offset = first; offset <= span; offset++) begin
++      release_play();
++      wait (play_header >= 0);
++      do begin
++        @(posedge clk);
++        #0.05;
++      end while (clk_cycle < play_header + offset);
++      #0.15;
++      hold_starts = 1'b1;
++      fabric_rst_n = 1'b0;
++      repeat (12) @(posedge fabric_clk);
++      #0.41 fabric_rst_n = 1'b1;
++
++      // the aborted play drains before the sender, which the reset restarted, begins the next
++      do
++        @(posedge fabric_clk);
++      while (free_engines != ENGINES);
++      repeat (64) @(posedge clk);
++      @(negedge clk) close_aborted = 1'b1;
++      @(negedge clk) close_aborted = 1'b0;
++      outcomes = {outcomes, play_mark >= 0 ? "M" : "-"};
++    end
++
++    flip = -1;
++    for (int i = 0; i < outcomes.len(); i++)
++      if (outcomes[i] == "M" && flip < 0)
++        flip = i;
++    $display("NOTE %0.1f ns: fabric resets at %0d to %0d cycles after the header entry, entry of macroblock %0d at %0d: %s",
++             $realtime, first, span, LAYER_MARK, span, outcomes);
++    for (int i = 0; i < outcomes.len(); i++)
++      if ((i < flip) != (outcomes[i] == "-"))
++        flip = -1;
++    if (flip <= 0)
++      fail("the fabric reset sweep does not go from plays without the macroblock's entry to plays with it once");
++    else
++      $display("NOTE fabric reset at %0d cycles after the header entry meets the layer decision", first + flip - 1);
++
++    // the case once more after the last reset
++    release_play();
++  endtask
++
 +  task automatic apply_settings(input string test);
 +    vary_ready = 1'b0;
 +    gap_percent = 8'd0;
@@ -118,11 +221,11 @@ index e570984..ccc1dac 100644
        end
        "config_live", "reset_fabric", "reset_core": gap_percent = 8'd5;
        "layer_switch": gap_percent = 8'd20;
-+      "neighbor_layer", "left_mvd": gap_percent = 8'd10;
++      "neighbor_layer", "left_mvd", "layer_decision": gap_percent = 8'd10;
        "truncated": begin
          gap_percent = 8'd20;
          spread = 1'b1;
-@@ -511,6 +530,26 @@ module dingle_ed_tb;
+@@ -511,6 +632,26 @@ module dingle_ed_tb;
        "idle": hold_starts = 1'b1;
        default: ;
      endcase
@@ -149,7 +252,7 @@ index e570984..ccc1dac 100644
      if ($value$plusargs("gaps=%d", value))
        gap_percent = 8'(value);
      if ($value$plusargs("junk=%d", value))
-@@ -545,6 +584,18 @@ module dingle_ed_tb;
+@@ -545,6 +686,22 @@ module dingle_ed_tb;
        if (test_name == "workload")
          $display("FIGURE cycles_per_bin %0.3f", real'(busy_total) / real'(bin_total));
      end
@@ -159,8 +262,12 @@ index e570984..ccc1dac 100644
 +      test_name = next_test;
 +      case_name = next_test;
 +      apply_settings(test_name);
++      if (test_name == "layer_reset")
++        hold_starts = 1'b1;
 +      @(negedge fabric_clk);
 +      read_case(case_name);
++      if (test_name == "layer_reset")
++        layer_reset_sequence();
 +      wait_finished();
 +      if (missing_slices != 0)
 +        fail($sformatf("%0d slices of case %s were never decoded completely", missing_slices, case_name));
@@ -229,10 +336,10 @@ index de700c7..5f9c1b7 100644
    initial begin
      instance_count = 0;
 diff --git a/tb/stream_sender.sv b/tb/stream_sender.sv
-index 6cf75af..3f0ed9b 100644
+index 6cf75af..bdc548c 100644
 --- a/tb/stream_sender.sv
 +++ b/tb/stream_sender.sv
-@@ -55,7 +55,7 @@ module stream_sender #(
+@@ -55,12 +55,13 @@ module stream_sender #(
    int ordered_count;
    int slice_head [SLICE_LIMIT];
    int slice_tail [SLICE_LIMIT];
@@ -241,7 +348,13 @@ index 6cf75af..3f0ed9b 100644
    int run_errors;
  
    // sender state
-@@ -114,21 +114,16 @@ module stream_sender #(
+   int ordered_next;
+   bit skip_tables;
++  bit tables_kept = 0;
+   int slice_engine [SLICE_LIMIT];
+   int slice_next [SLICE_LIMIT];
+   int state [8];
+@@ -114,21 +115,16 @@ module stream_sender #(
      return packet_slice[packet] < 0 && header[63:62] == 2'd1 && header[61:60] <= 2'd1;
    endfunction
  
@@ -266,7 +379,7 @@ index 6cf75af..3f0ed9b 100644
      for (int s = 0; s < SLICE_LIMIT; s++) begin
        slice_head[s] = -1;
        slice_tail[s] = -1;
-@@ -140,7 +135,7 @@ module stream_sender #(
+@@ -140,7 +136,7 @@ module stream_sender #(
      while (stream[line][79:76] != 4'hf) begin
        kind = stream[line][79:76];
        if ((kind != 4'd1 && kind != 4'd2) || packet_count == PACKET_LIMIT || line >= WORD_LIMIT - 8) begin
@@ -275,7 +388,7 @@ index 6cf75af..3f0ed9b 100644
          case_errors++;
          break;
        end
-@@ -163,7 +158,7 @@ module stream_sender #(
+@@ -163,7 +159,7 @@ module stream_sender #(
            slice_head[slice] = packet_count;
            ordered[ordered_count++] = packet_count;
            if (!stream[first_line][53]) begin
@@ -284,7 +397,7 @@ index 6cf75af..3f0ed9b 100644
              case_errors++;
            end
          end else begin
-@@ -175,10 +170,12 @@ module stream_sender #(
+@@ -175,10 +171,12 @@ module stream_sender #(
      end
  
      if (packet_count == 0) begin
@@ -299,7 +412,7 @@ index 6cf75af..3f0ed9b 100644
  
    task automatic restart_case();
      ordered_next = 0;
-@@ -188,6 +185,12 @@ module stream_sender #(
+@@ -188,9 +186,15 @@ module stream_sender #(
      end
    endtask
  
@@ -311,4 +424,8 @@ index 6cf75af..3f0ed9b 100644
 +
    task automatic reset_sender();
      restart_case();
-     skip_tables = 0;
+-    skip_tables = 0;
++    skip_tables = tables_kept;
+     for (int e = 0; e < 8; e++) begin
+       state[e] = AWAIT;
+       credit[e] = 0;
