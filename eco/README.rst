@@ -40,25 +40,72 @@ bench still looks at nothing but the ports, so it runs on the netlists unchanged
 eco1
 ----
 
-The RTL change leaves the neighbor store's registers as they are in the base and changes only where the
-parser reads them. A neighbor is kept when it is available and its layer flag equals the parser's ``layer``
-register. The kept pair replaces ``left_available`` and ``top_available`` in the index logic of
-``coded_block_flag`` and masks the bits of the registered increments that each come from one neighbor (the
-conditions of both coded block patterns). The first bins of ``mvd_x`` and ``mvd_y`` take the registered
-increment of the sum when both neighbors are kept, the increment of the one kept neighbor's magnitude alone
-(compared with 3 and 32, as for the sum), or 0. The first context of ``mb_type`` is selected while the layer
-bin is decoded, so the parser forms it for both values of the bin, each from the neighbors of that layer, and
-the bin selects between the two candidates as it does for every element.
+The RTL change drops a neighbor of the other layer in the neighbor store's own registers, in the cycle in which
+the layer bin fires. The parser gives the store the bin and its load condition (``layer_bin``,
+``layer_load``), and the availability bits and the registered increments take a third load beside the slice
+start and the advance. A bit that comes from one neighbor is cleared where that neighbor's layer flag differs
+from the bin. The increments of ``mvd_x`` and ``mvd_y`` keep the registered sum where both neighbors are kept,
+and take the increment of the one kept neighbor's magnitude alone, or 0. The context select reads the same
+registers as in the base, so no gate lies between them and the select. The contexts of ``coded_block_flag``
+follow the availability bits in their own registers, ``next_flag`` and ``first_block_flag``, a cycle later.
 
-Synthesis of the base removed bits 0 to 20 of ``left_record`` and ``top_record``, which the base never
-reads. The change therefore reads the left neighbor's fields from ``snapshot``, which the same advance
-writes with the same bits, and derives the top neighbor's layer flag and ``mb_type`` condition from the
-registered sums of both neighbors once the left neighbor's part is known. The top neighbor's magnitudes
-have no other source once the next column's word is read, so the neighbor store gains one register,
-``top_mvd_increments`` (4 bits), which each advance loads with the increments of the top neighbor's
-magnitudes alone. It is the only new register of the change.
+The first context of ``mb_type`` is selected while the layer bin is decoded, so it cannot wait for the drop.
+``increments[13:12]`` counts only the background neighbors whose ``mb_type`` condition is set, and a new
+register, ``roi_type_increment``, counts the ROI neighbors. Both load at each advance and clear at the slice
+start. The parser forms the first context of each value of the bin from its own register, and the bin
+selects between the two candidates as it does for every element.
 
-.. list-table:: Registers that eco1 reads
+Synthesis of the base removed bits 0 to 20 of ``left_record`` and ``top_record``, which the base reads only
+through the registered increments. The drop therefore reads the left neighbor's layer flag and magnitudes
+from ``snapshot``, which the same advance loads with the same bits, and derives the top neighbor's layer flag
+from the registered layer sum once the left neighbor's part is known. The top neighbor's magnitudes have no
+other source once the next column's word is read, so each advance loads ``top_mvd_increments`` (4 bits) with
+the increments of the top magnitudes alone. The magnitudes in the records are clamped to 33, so a magnitude
+above 32 is one with bits 5 and 0 set.
+
+Syntax order
+   Between the advance and the layer decision the engine decodes at most ``mb_skip_flag`` and
+   ``mb_layer_flag`` (orders 1 and 2 of the macroblock syntax). The context of ``mb_skip_flag`` comes from
+   ``next_skip_increment``, and that of ``mb_layer_flag`` from ``next_layer_increment`` in an I slice and
+   from ``increments[15:14]`` in a P slice. The drop rewrites none of them, and it leaves ``increments[15:14]``
+   and ``snapshot`` as the advance loaded them, because it derives the top neighbor's layer from both.
+   ``mb_qp_delta`` (order 7) reads the parser's ``previous_nonzero``. The first element after the layer flag is
+   ``mb_type``, whose first context comes from the two candidates. The next element that reads a dropped
+   value is ``mvd_x`` in a P slice, or the luma coded block pattern in an I slice, when ``mb_type`` has one
+   bin. Its first context is formed in the cycle of that bin, which is the cycle after the layer bin at the
+   earliest, and the drop has been written by then.
+
+Resets
+   The drop is a third load of its registers, which an advance or a start would override. A fabric reset
+   aborts the engine, and the abort blocks the bin, so a decision that the reset meets drops nothing. The next
+   slice's start clears the availability bits, the increments and ``roi_type_increment``. ``snapshot`` and
+   ``top_mvd_increments`` are not cleared, and the drop reads them only where that neighbor is available.
+
+.. list-table:: Claims of eco1 and what carries them
+   :header-rows: 1
+
+   * - Claim
+     - Assertion or case
+   * - ``mb_skip_flag`` and ``mb_layer_flag`` read no value that the drop rewrites
+     - ``neighbor_layer``, ``layer_decision``: their skip and layer flags meet neighbors of the other layer
+   * - ``mb_qp_delta`` keeps the base rule
+     - ``neighbor_layer``: ``mb_qp_delta`` after macroblocks of the other layer with a nonzero value
+   * - the layer bin never fires with an advance or a slice start, which would override the drop
+     - assertion ``layer_load_alone`` (``neighbor_store``)
+   * - the elements after ``mb_type`` read registers that the drop has written
+     - assertion ``type_after_layer`` (``syntax_parser``): ``mb_type`` is entered only in the cycle after a
+       fired layer bin. ``layer_decision``: ``mvd_x`` and the luma pattern one bin after the layer flag
+   * - ``mb_type``'s first context comes from the count of its own layer
+     - ``layer_decision``, ``neighbor_layer``: the first bin of ``mb_type`` beside neighbors of the other layer
+   * - a neighbor that is not available stays so, whatever the snapshot and the top increments hold
+     - ``layer_decision``: row starts whose previous macroblock has the current layer and magnitudes of 3 or
+       more, first rows with a left neighbor of the other layer, slices that start after a slice ending on ROI
+   * - both neighbors of the other layer are both dropped
+     - ``layer_decision``: the checkerboard slices
+   * - a fabric reset in the cycle of the layer decision drops nothing and leaves nothing for the next slice
+     - ``layer_reset``
+
+.. list-table:: Registers that eco1 reads or writes
    :header-rows: 1
 
    * - Register
@@ -67,28 +114,36 @@ magnitudes alone. It is the only new register of the change.
      - In the base netlist
    * - ``left_available``, ``top_available``
      -
-     - availability of each neighbor
+     - availability of each neighbor, cleared for a neighbor of the other layer by the drop
      - yes
    * - ``layer`` (parser)
      -
      - layer flag of the current macroblock, once decoded
      - yes
    * - ``snapshot``
-     - 1, 2, 9 to 20
-     - left neighbor's layer flag, ``mb_type`` condition and clamped magnitudes of ``mvd_x`` and ``mvd_y``
+     - 1, 9 to 20
+     - left neighbor's layer flag and clamped magnitudes of ``mvd_x`` and ``mvd_y``
      - yes
    * - ``increments``
-     - 15:14, 13:12
-     - sums of both neighbors' layer flags and ``mb_type`` conditions
+     - 15:14
+     - sum of both neighbors' layer flags, not dropped
      - yes
+   * - ``increments``
+     - 13:12
+     - count of background neighbors with the ``mb_type`` condition
+     - yes, loaded with the background count instead of the sum
    * - ``increments``
      - 11:10, 9:8
-     - increments of the ``mvd_x`` and ``mvd_y`` sums
+     - increments of the ``mvd_x`` and ``mvd_y`` sums, replaced by the drop
      - yes
    * - ``increments``
      - 7:0
-     - coded block pattern conditions, each of one neighbor
+     - coded block pattern conditions, each of one neighbor, cleared by the drop
      - yes
+   * - ``roi_type_increment`` (new)
+     - 1:0
+     - count of ROI neighbors with the ``mb_type`` condition
+     - added by the change
    * - ``top_mvd_increments`` (new)
      - 3:2, 1:0
      - increments of the top neighbor's ``mvd_x`` and ``mvd_y`` magnitudes alone
@@ -142,7 +197,11 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
      - ``layer_switch`` encoded again, then the test ``neighbor_layer``
    * - ``drop``
      - ``drop`` encoded again, then the test ``left_mvd``
-   * - ``wide``, ``truncated``, ``edges``, ``reset_fabric``, ``reset_core``
+   * - ``wide``
+     - ``wide`` encoded again, then the test ``layer_decision``
+   * - ``edges``
+     - ``edges`` encoded again, then the test ``layer_reset``
+   * - ``truncated``, ``reset_fabric``, ``reset_core``
      - the case of the same name (``reset`` for the reset runs), encoded again
 
 .. list-table:: Cases of eco1
@@ -170,9 +229,32 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
        increment from the left neighbor alone, for every range of the left value, beside a top neighbor of
        the other layer and beside none. ``case.txt`` counts these bins.
      - as above. Every slice decodes differently under the base rule.
+   * - ``layer_decision``
+     - 19 I and P slices. In 4 of them ``mb_type`` mostly has one bin, so ``mvd_x`` or the luma pattern follows
+       the layer flag by one bin, beside neighbors of the other layer. In 3 P slices the first column has the
+       other layer than the row above and the macroblock before it has its own layer and magnitudes of 3 or
+       more. In 4 the layers form a checkerboard, so every inner macroblock has both neighbors of the other
+       layer. 8 short P slices end with an ROI macroblock before the last, whose top neighbor has magnitudes of
+       3 or more, and start with a background macroblock with motion vector differences, as every P slice of
+       the case does, so a slice that follows one of them on an engine finds the left layer and the top
+       magnitudes of the slice before. ``case.txt`` counts the bins and macroblocks of each.
+     - as above, with a left neighbor that is not available (row start, slice start) and a top neighbor
+       that is not available (first row) left out whatever the drop finds
+   * - ``layer_reset``
+     - one P slice of 10 macroblocks whose macroblock 4 is skipped, ROI, between two background neighbors
+     - as above, and a fabric reset that reaches the engine in the cycle of the layer decision
    * - ``workload``, ``short``, ``layer_switch``, ``wide``, ``truncated``, ``reset``, ``drop``, ``edges``
      - the base case of the same name with the contexts of ``eco1``
      - as above
+
+The test ``layer_reset`` plays its case once with its table writes, which gives the count of ``clk`` cycles
+from the header entry to the entry of macroblock 4. A skipped macroblock's entry follows its layer decision by
+a fixed count, and the header entry is on the core clock like the abort. The case is then played once for each
+offset from 24 cycles before that entry to the entry, without its table writes, with a fabric reset asserted
+0.2 ns after the ``clk`` edge at the offset. An abort that reaches the engine before the decision leaves no entry
+for the macroblock, and one after it leaves the entry, so the outcomes must switch once, and the last play
+without the entry is the one whose abort meets the decision. Every aborted play is checked entry by entry,
+and the case is decoded completely after the last reset.
 
 eco2
 ----
