@@ -215,6 +215,15 @@ records hold the cause, the fix and the report lines.
      - as in run 17
      - 0
      - as in run 17
+   * - :doc:`21_eco1_form4`
+     - ``ba25180``
+     - eco1 with the drop in the neighbor registers' own load muxes, 264 cells added, 0 resized, 214 moved
+     - +29.94 (flow), +86.5 (sign-off's slack check)
+     - 0 (flow)
+     - +4.07 (flow), +8.7 (sign-off)
+     - incremental route of the edit's nets
+     - 0
+     - not measured
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base and run 18 for
 both revisions, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
