@@ -150,6 +150,9 @@ background queue, outside the change. The new paths from the bin into ``incremen
 more at SS, where the flow's report reads 29.9 ps. The worst hold end is in the base's logic
 (``snapshot[22]`` of engine 2 at FF).
 
+On the same build the floorplan, SLVT share (3.8%), clock insertion, scan shift (16 of 16 chains shift 1,207
+pattern bits) and four-state checks pass. The idle-power check and sign-off's other checks were not run.
+
 Function
 --------
 
