@@ -74,6 +74,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
 read_spef $::env(BUILD)/final.spef
 
+save_stage final
+write_def $::env(BUILD)/final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL] $::env(BUILD)/final.v
+
 # port budgets count from the mean clock arrival, which the constraints look up as they are read. They are read
 # again on the extracted wires, and the parasitics after them, so the reference registers are those of sign-off.
 read_constraints 1
@@ -86,8 +90,3 @@ report_worst_slack -max -digits 2 > [report_file final_slack.txt]
 report_worst_slack -min -digits 2 >> [report_file final_slack.txt]
 report_tns -digits 2 >> [report_file final_slack.txt]
 
-# the database is saved with the floorplan's timing settings, which the views and the late changes read
-run_hook constraints
-save_stage final
-write_def $::env(BUILD)/final.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL] $::env(BUILD)/final.v
