@@ -73,5 +73,9 @@ ROUTING_ADJUSTMENT = 0.25
 # late changes
 ECO_WINDOW = 3
 
+# the kit's own layout of AO211x2 breaks GATE.ACTIVE.S.4, which no cell of the base breaks, so late changes
+# never place it
+ECO_DONT_USE = AO211x2_ASAP7_75t_*
+
 # fill
 FILL_CELLS = $(foreach vt,$(VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -73,8 +73,8 @@ views-$(1): $(2)/views/$$(TOP)_slow.lib $(2)/views/$$(TOP)_fast.lib $(2)/views/$
 	$(2)/views/$$(TOP)_func.sdc $(2)/views/$$(TOP)_shift.sdc
 endef
 
-ECO_VARS = SCAN_TWINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS ECO_WINDOW
-export ECO_WINDOW
+ECO_VARS = SCAN_TWINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS ECO_WINDOW ECO_DONT_USE
+export ECO_WINDOW ECO_DONT_USE
 $(foreach rev,$(REVISIONS),$(eval $(call revision,$(rev),$(BASE_BUILD)-$(rev))))
 $(foreach rev,$(REVISIONS),$(if $(wildcard eco/$(rev)/edit.tcl),$(eval $(call edited_revision,$(rev),$(BASE_BUILD)-$(rev)))))
 endif

@@ -2,6 +2,7 @@ source flow/common.tcl
 read_kit {slow fast}
 read_db $::env(BASE_BUILD)/final.odb
 read_constraints 1
+set_dont_use $::env(ECO_DONT_USE)
 source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]

@@ -48,6 +48,11 @@ foreach cell [dict get $patch cells] {
     if {[string match ICG* $master_name]} {
         error "eco: [dict get $cell name] would be a new clock gate"
     }
+    foreach barred $::env(ECO_DONT_USE) {
+        if {[string match $barred $master_name]} {
+            error "eco: [dict get $cell name] ($master_name) is a cell that late changes do not place"
+        }
+    }
     set instance [odb::dbInst_create $block $master [dict get $cell name]]
     if {$instance eq "NULL"} {
         error "eco: instance [dict get $cell name] exists in the base"
