@@ -215,7 +215,7 @@ records hold the cause, the fix and the report lines.
      - as in run 17
      - 0
      - as in run 17
-   * - :doc:`21_eco1_form4`
+   * - :doc:`22_eco1_form4`
      - ``ba25180``
      - eco1 with the drop in the neighbor registers' own load muxes, 264 cells added, 0 resized, 214 moved
      - +29.94 (flow), +86.5 (sign-off's slack check)

@@ -1,5 +1,5 @@
-Run 21: eco1 with the drop in the neighbor registers' own load muxes
-====================================================================
+Run 22: eco1 with the drop in the neighbor registers' own load muxes
+=====================================================================
 
 The fourth form of eco1 moves the masking of run 16 out of the paths into the context select. A neighbor of
 the other layer is dropped in the neighbor store's registers, as a third load of their hold loops, in the
