@@ -215,6 +215,15 @@ records hold the cause, the fix and the report lines.
      - as in run 17
      - 0
      - as in run 17
+   * - :doc:`21_release_1_0`
+     - ``7cb42e4``
+     - release 1.0, make signoff as committed: base and eco2 SIGNOFF PASS, eco1 SIGNOFF OPEN on its listed misses
+     - +84.7, +26.3, +86.2
+     - 0
+     - +7.9, +9.1, +7.9 (FF)
+     - as in runs 10 and 16
+     - 0
+     - 12,237, 12,288, 12,244 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base and run 18 for
 both revisions, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
