@@ -225,16 +225,16 @@ records hold the cause, the fix and the report lines.
      - 0
      - 12,237, 12,288, 12,244 cells
    * - :doc:`22_eco1_form4`
-     - ``ba25180``
-     - eco1 with the drop in the neighbor registers' own load muxes, 264 cells added, 0 resized, 214 moved
-     - +29.94 (flow), +86.5 (sign-off's slack check)
-     - 0 (flow)
-     - +4.07 (flow), +8.7 (sign-off)
+     - ``ba25180``, ``da29909``
+     - eco1's fourth form, 264 cells added, 0 resized, 214 moved; SIGNOFF PASS and recorded
+     - +86.5 (sign-off), +82.2 (flow's final report, now timed as sign-off times it)
+     - 0
+     - +8.7 (FF)
      - incremental route of the edit's nets
      - 0
-     - not measured
+     - 12,275 cells
 
-``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base and run 18 for
-both revisions, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
+``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
+eco2 and run 22 for eco1, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
 rows (runs 13 and 14), which described layouts that the flow no longer builds, and run 17 showed that a
 design without rows fails the check.
