@@ -233,6 +233,15 @@ records hold the cause, the fix and the report lines.
      - incremental route of the edit's nets
      - 0
      - 12,275 cells
+   * - :doc:`23_release_1_1`
+     - ``e7fefc3``
+     - release 1.1, make signoff as committed: base, eco1 and eco2 SIGNOFF PASS, 30 passed and 0 failed
+     - +84.7, +86.5, +86.2
+     - 0
+     - +7.9, +8.7, +7.9 (FF)
+     - as in runs 10, 22 and 18
+     - 0
+     - 12,237, 12,275, 12,244 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
 eco2 and run 22 for eco1, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
