@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=idle +case=short",
-      "+test=backpressure +case=workload +seed=3",
+      "+test=backpressure +case=workload +seed=3 +queue_full=1",
       "+test=backpressure +case=short +seed=11",
       "+test=config_live +case=config_live",
       "+test=layer_switch +case=layer_switch +turns=1",

@@ -38,6 +38,8 @@ module dingle_ed_tb;
   logic spread = 1'b0;
   logic [3:0] reserved = 4'hf;
   logic roi_hold = 1'b0;
+  logic bg_hold = 1'b0;
+  logic [1:0] trickle = 2'b00;
   logic scan_mode = 1'b0;
   logic pause = 1'b0;
   logic [3:0] first_engine = 4'hf;
@@ -49,6 +51,7 @@ module dingle_ed_tb;
   logic report = 1'b0;
   logic idle_window = 1'b0;
   logic turns = 1'b0;
+  logic queue_full = 1'b0;
 
   logic start_mark;
   logic [10:0] start_slice;
@@ -155,19 +158,21 @@ module dingle_ed_tb;
   );
 
   queue_ready roi_ready (
-    .clk   (clk),
-    .seed  (seed ^ 32'h5bd1e995),
-    .vary  (vary_ready),
-    .hold  (roi_hold),
-    .ready (roi_q_ready)
+    .clk     (clk),
+    .seed    (seed ^ 32'h5bd1e995),
+    .vary    (vary_ready),
+    .hold    (roi_hold),
+    .trickle (trickle[0]),
+    .ready   (roi_q_ready)
   );
 
   queue_ready bg_ready (
-    .clk   (clk),
-    .seed  (seed ^ 32'h27d4eb2f),
-    .vary  (vary_ready),
-    .hold  (1'b0),
-    .ready (bg_q_ready)
+    .clk     (clk),
+    .seed    (seed ^ 32'h27d4eb2f),
+    .vary    (vary_ready),
+    .hold    (bg_hold),
+    .trickle (trickle[1]),
+    .ready   (bg_q_ready)
   );
 
   // Each clk edge is placed from the start of time, so rounding to the time step does not add up and the
@@ -549,6 +554,51 @@ module dingle_ed_tb;
     $display("NOTE %0.1f ns: %0d slices played on every engine in turn", $realtime, span_engine.num());
   endtask
 
+  // An engine whose slice ends while its last entry waits behind a full queue holds that entry and the end
+  // entry together, and each must still reach the queues of its own layer. The case is played again for each
+  // queue, with that queue's ready held low until the block stops and then high one cycle in ten, so the queue
+  // stays full while slices end.
+  task automatic queue_full_plays();
+    int quiet;
+    int last_entries;
+    string name;
+
+    gap_percent = 8'd0;
+    junk_percent = 8'd0;
+    vary_ready = 1'b0;
+    late_tail = 1'b0;
+    hold_starts = 1'b0;
+    spread = 1'b1;
+    for (int queue = 0; queue < 2; queue++) begin
+      wait_finished();
+      @(negedge fabric_clk);
+      sender.restart_case();
+      sender.skip_tables = 1'b1;
+      name = queue == 0 ? "roi_q" : "bg_q";
+      if (queue == 0)
+        roi_hold = 1'b1;
+      else
+        bg_hold = 1'b1;
+
+      quiet = 0;
+      last_entries = entries;
+      while (quiet < 2000) begin
+        @(posedge clk);
+        quiet = (entries != last_entries || s_axis_tvalid && s_axis_tready) ? 0 : quiet + 1;
+        last_entries = entries;
+      end
+      if (sender_done && open_slices == 0)
+        fail($sformatf("the case ended before %s was full", name));
+      $display("NOTE %0.1f ns: %s full after %0d entries, ready one cycle in ten", $realtime, name, entries);
+      roi_hold = 1'b0;
+      bg_hold = 1'b0;
+      trickle[queue] = 1'b1;
+      wait_finished();
+      trickle = 2'b00;
+    end
+    spread = 1'b0;
+  endtask
+
   task automatic fabric_reset_sequence();
     logic [2:0] engine;
 
@@ -614,6 +664,8 @@ module dingle_ed_tb;
       vary_ready = value != 0;
     if ($value$plusargs("turns=%d", value))
       turns = value != 0;
+    if ($value$plusargs("queue_full=%d", value))
+      queue_full = value != 0;
 
     #1;
     if (sender_errors + scoreboard_errors != 0)
@@ -644,6 +696,10 @@ module dingle_ed_tb;
     end
     if (turns) begin
       engine_turns();
+      wait_finished();
+    end
+    if (queue_full) begin
+      queue_full_plays();
       wait_finished();
     end
     finish_run();

@@ -3,6 +3,7 @@ module queue_ready (
   input  logic [31:0] seed,
   input  logic        vary,
   input  logic        hold,
+  input  logic        trickle,
   output logic        ready
 );
 
@@ -55,6 +56,8 @@ module queue_ready (
       STOPPED: next = 1'b0;
       default: next = 1'b1;
     endcase
+    if (trickle)
+      next = step % 10 == 0;
     step++;
     ready <= next && !hold;
   end

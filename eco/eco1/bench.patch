@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 50dd860..6851592 100644
+index 12df9a7..2182fab 100644
 --- a/design.json
 +++ b/design.json
 @@ -55,30 +55,34 @@
@@ -32,11 +32,11 @@ index 50dd860..6851592 100644
      "plusargs": [
 -      "+test=workload +case=workload",
 -      "+test=idle +case=short",
--      "+test=backpressure +case=workload +seed=3",
+-      "+test=backpressure +case=workload +seed=3 +queue_full=1",
 -      "+test=backpressure +case=short +seed=11",
 +      "+test=workload +case=workload +revision=eco1",
 +      "+test=idle +case=short +revision=eco1",
-+      "+test=backpressure +case=workload +seed=3 +revision=eco1",
++      "+test=backpressure +case=workload +seed=3 +revision=eco1 +queue_full=1",
 +      "+test=backpressure +case=short +seed=11 +revision=eco1",
        "+test=config_live +case=config_live",
 -      "+test=layer_switch +case=layer_switch +turns=1",
@@ -57,7 +57,7 @@ index 50dd860..6851592 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index ec0c889..a4794f5 100644
+index bb0a3af..4687c5e 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -69,7 +69,7 @@ index ec0c889..a4794f5 100644
    int unsigned seed;
    int reset_at;
    int top_errors = 0;
-@@ -575,25 +577,144 @@ module dingle_ed_tb;
+@@ -625,25 +627,144 @@ module dingle_ed_tb;
      #0.1 first_engine = 4'hf;
    endtask
  
@@ -225,7 +225,7 @@ index ec0c889..a4794f5 100644
        "truncated": begin
          gap_percent = 8'd20;
          spread = 1'b1;
-@@ -606,6 +727,26 @@ module dingle_ed_tb;
+@@ -656,6 +777,26 @@ module dingle_ed_tb;
        "idle": hold_starts = 1'b1;
        default: ;
      endcase
@@ -252,8 +252,8 @@ index ec0c889..a4794f5 100644
      if ($value$plusargs("gaps=%d", value))
        gap_percent = 8'(value);
      if ($value$plusargs("junk=%d", value))
-@@ -646,6 +787,22 @@ module dingle_ed_tb;
-       engine_turns();
+@@ -702,6 +843,22 @@ module dingle_ed_tb;
+       queue_full_plays();
        wait_finished();
      end
 +

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 50dd860..d589adb 100644
+index 12df9a7..a204f59 100644
 --- a/design.json
 +++ b/design.json
 @@ -63,7 +63,9 @@
@@ -28,7 +28,7 @@ index 50dd860..d589adb 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index ec0c889..dfb0666 100644
+index bb0a3af..e9c60cc 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,8 @@ module dingle_ed_tb;
@@ -40,7 +40,7 @@ index ec0c889..dfb0666 100644
    int unsigned seed;
    int reset_at;
    int top_errors = 0;
-@@ -41,6 +43,8 @@ module dingle_ed_tb;
+@@ -43,6 +45,8 @@ module dingle_ed_tb;
    logic scan_mode = 1'b0;
    logic pause = 1'b0;
    logic [3:0] first_engine = 4'hf;
@@ -49,7 +49,7 @@ index ec0c889..dfb0666 100644
    logic late_tail = 1'b0;
    logic [7:0] gap_percent = 8'd0;
    logic [7:0] junk_percent = 8'd0;
-@@ -105,6 +109,8 @@ module dingle_ed_tb;
+@@ -108,6 +112,8 @@ module dingle_ed_tb;
      .reserved         (reserved),
      .pause            (pause),
      .first_engine     (first_engine),
@@ -58,7 +58,7 @@ index ec0c889..dfb0666 100644
      .late_tail        (late_tail),
      .s_axis_tdata     (s_axis_tdata),
      .s_axis_tlast     (s_axis_tlast),
-@@ -575,19 +581,207 @@ module dingle_ed_tb;
+@@ -625,19 +631,207 @@ module dingle_ed_tb;
      #0.1 first_engine = 4'hf;
    endtask
  
@@ -277,7 +277,7 @@ index ec0c889..dfb0666 100644
        "backpressure": begin
          vary_ready = 1'b1;
          gap_percent = 8'd10;
-@@ -603,9 +797,35 @@ module dingle_ed_tb;
+@@ -653,9 +847,35 @@ module dingle_ed_tb;
          gap_percent = 8'd10;
          junk_percent = 8'd15;
        end
@@ -313,8 +313,8 @@ index ec0c889..dfb0666 100644
      if ($value$plusargs("gaps=%d", value))
        gap_percent = 8'(value);
      if ($value$plusargs("junk=%d", value))
-@@ -646,6 +866,24 @@ module dingle_ed_tb;
-       engine_turns();
+@@ -702,6 +922,24 @@ module dingle_ed_tb;
+       queue_full_plays();
        wait_finished();
      end
 +
