@@ -93,33 +93,52 @@ not, each with a pass or fail line.
 Mutant survivors
 ----------------
 
-The sign-off draws its mutants from the text of each expression, so the base, ``eco1`` and ``eco2`` get the
-same draw with the default seed: 30 mutants over all modules and 20 more in control logic. A mutant inside an
-engine is placed in one engine instance. The seven below survive every run of the three designs except the
-engine turns of the ``layer_switch`` run (``tb/README.rst``), which play each slice of the case alone on every
-engine and require the same cycles from its header entry to its end entry on each.
+The sign-off draws its mutants from the text of each expression, 30 over all modules and 20 more in control
+logic, and places a mutant inside an engine in one engine instance. The base and ``eco2`` get the same draw
+with the default seed. The RTL change of ``eco1`` rewrites expressions of ``neighbor_store``, so its draw
+takes two mutants of its own (4, which is caught, and 109) in place of two of the base (13 and 98, both
+caught). The mutants numbered between a removed one and its replacement move by one. The mutants below
+survived the earlier runs of the bench in at least one draw. Two of them are caught by the engine turns of the
+``layer_switch`` run, which play each slice of the case alone on every engine and require the same cycles from
+its header entry to its end entry on each. One is caught by the queue-full plays of the ``backpressure`` run
+on ``workload``, which keep one queue full while slices end (``tb/README.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Designs
+   * - Base, ``eco2``
+     - ``eco1``
      - Unit
      - Signal
      - Mutation
      - Outcome
-   * - all three
+   * - 2
+     - 2
      - ``context_window`` (engine 2)
      - ``list_active``
      - next value stuck at 0, so the prefetch list never runs
      - Caught by the engine turns. Every word is loaded on demand, and in the base slice 1 of
        ``layer_switch`` takes 1,518 cycles from header to end entry on engine 2 against 1,117 on engine 1.
-   * - all three
+   * - 104
+     - 103
      - ``syntax_parser`` (engine 0)
      - ``list_bank_after``
      - the match of the ``E_CBPC`` arm stuck at 1, so that arm sets the list bank at every element
      - Caught by the engine turns. After some layer flags the list reads the other layer's bank, those words
        are loaded on demand, and slice 0 takes 1,737 cycles on engine 0 against 1,631 on engine 1.
-   * - all three
+   * - not drawn
+     - 109
+     - ``entry_packer`` (engine 2)
+     - ``entry_roi``
+     - ``!entry_valid || pop`` stuck at 1 as the condition of the load from ``spare``, so the ROI flag of a
+       waiting entry takes that of the entry behind it
+     - Caught by the queue-full plays. With ``bg_q`` full, the last entry of a slice still waits in the
+       output register when the engine pushes the end entry, and takes the end entry's ROI flag. That
+       background entry then also enters ``roi_q``, and the background play of ``eco1`` gives five errors on
+       engine 2, the first ``roi_q entry 1 of slice 4 on engine 2 differs``. Every earlier run passes with
+       the mutant, because no entry leaves engine 2 with a changed flag in them.
+   * - 7
+     - 8
      - ``context_init``
      - ``packet_words``
      - ``write_request != '0`` stuck at 0
@@ -127,14 +146,16 @@ engine and require the same cycles from its header entry to its end entry on eac
        in such a cycle, because ``cfg_ready`` is low while a write is pending. The counting branch that
        takes over then loads the same count as the completion (one more, and 4 stays 4), and a packet of a
        header alone requests no write.
-   * - all three
+   * - 23
+     - 23
      - ``clock_gate`` of the FIFO write side
      - ``SE`` of the gate cell model
      - stuck at 0 in ``ENA | SE``
      - No output changes while ``scan_en`` is low, as functional mode requires. No run can raise it,
        because the runs are repeated on the netlists, where ``scan_en`` selects the scan path. Sign-off
        sets such a mutant aside once its analysis finishes, which it does not on a design of this size.
-   * - all three
+   * - 27
+     - 27
      - ``reset_ctrl``
      - ``core_gate_force``
      - stuck at 1
@@ -145,13 +166,15 @@ engine and require the same cycles from its header entry to its end entry on eac
        the mutant. Every entry and message is the same. The specification bounds the cycles only by the
        workload's 1.5 cycles per bin, so no port check can tell this mutant from the design. The enable
        serves the idle-power target, which ``idle_power.py`` measures on the routed netlist.
-   * - all three
+   * - 91
+     - 91
      - ``syntax_parser`` (engine 3)
      - ``equal_after``
      - bit 0 of the ``E_SIG`` arm stuck at 0
      - No output changes. The count of levels equal to 1 is read only by level bins, and every path from
        the significance map into the levels clears it.
-   * - all three
+   * - 106
+     - 105
      - ``syntax_parser`` (engine 1)
      - ``current_bank``
      - reset value inverted
@@ -159,7 +182,9 @@ engine and require the same cycles from its header entry to its end entry on eac
        candidates of a fired bin), and the slice start loads it from the context select of the first
        element, whatever it held.
 
-With the engine turns, ``signoff run --only bench,coverage,mutants`` on commit ``3200ab9`` catches 27 of 30
-mutants over all modules and 18 of 20 in control logic on each of the three designs, against the bars of 26
-and 14. The turns lengthen the ``layer_switch`` run from 5 to 52 us of simulated time (70 us with the
-``neighbor_layer`` test of ``eco1``), about a second of the bench's 40 s budget.
+``signoff run --only bench,coverage,mutants`` on commit ``54ffcba`` catches 27 of 30 mutants over all modules
+and 18 of 20 in control logic on each of the three designs, against the bars of 26 and 14. The engine turns
+lengthen the ``layer_switch`` run from 5 to 52 us of simulated time (70 us with the ``neighbor_layer`` test of
+``eco1``), and the queue-full plays lengthen the ``backpressure`` run on ``workload`` from 30 to 98 us. The
+same runs report 7.8 s of RTL simulation for the twelve runs of the base, 10.6 s for ``eco1`` and 10.4 s for
+``eco2``, against the bench's budget of 40 s.
