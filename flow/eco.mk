@@ -13,9 +13,11 @@ else
 # The base netlist with the edit applied is proved equal to the patched RTL before the layout step runs.
 eco_patch = $(or $(wildcard eco/$(1)/edit.tcl),$(2)/patch.tcl)
 eco_proof = $(if $(wildcard eco/$(1)/edit.tcl),$(2)/equiv_patched/pass)
+# an edit may source the edit files of other revisions (eco1 carries eco3's fix)
+eco_edit_files = $(if $(wildcard eco/$(1)/edit.tcl),$(wildcard eco/*/*.tcl))
 
 define edited_revision
-$(2)/patched.v: $(addprefix $(2)/hash/,flow/eco_netlist.tcl flow/eco_apply.tcl eco/$(1)/edit.tcl $(BASE_BUILD)/final.odb)
+$(2)/patched.v: $(addprefix $(2)/hash/,flow/eco_netlist.tcl flow/eco_apply.tcl $(wildcard eco/*/*.tcl) $(BASE_BUILD)/final.odb)
 	mkdir -p $(2)/logs
 	BUILD=$(2) BASE_BUILD=$(BASE_BUILD) ECO_PATCH=eco/$(1)/edit.tcl $$(LAYOUT) flow/eco_netlist.tcl 2>&1 | tee $(2)/logs/eco_netlist.log
 
@@ -35,7 +37,7 @@ $(2)/hash/vars/eco: FORCE
 	@mkdir -p $$(@D)
 	@echo '$$(foreach name,$(ECO_VARS),$$(name)=$$($$(name)))' | cmp -s - $$@ || echo '$$(foreach name,$(ECO_VARS),$$(name)=$$($$(name)))' > $$@
 
-$(2)/src/design.json: $(addprefix $(2)/hash/,scripts/eco_sources.sh $(ECO_SOURCES) eco/$(1)/rtl.patch eco/$(1)/bench.patch $(shell find eco/$(1)/cases -type f 2>/dev/null))
+$(2)/src/design.json: $(addprefix $(2)/hash/,scripts/eco_sources.sh $(ECO_SOURCES) eco/$(1)/rtl.patch $(wildcard eco/$(1)/bench.patch) $(shell find eco/$(1)/cases -type f 2>/dev/null))
 	bash scripts/eco_sources.sh $(1) $(2)/src
 
 # synthesis of the patched RTL with the base's script and settings
@@ -49,7 +51,7 @@ $(2)/patch.json: $(addprefix $(2)/hash/,scripts/eco_patch.py scripts/eco_netlist
 $(2)/patch.tcl: $(addprefix $(2)/hash/,scripts/json_to_tcl.py $(2)/patch.json)
 	python3 scripts/json_to_tcl.py $(2)/patch.json patch $$@
 
-$(2)/routed.odb: $(addprefix $(2)/hash/,flow/eco.tcl flow/eco_apply.tcl $(common) $(wildcard $(HOOKS)/eco_repair.tcl) $(BASE_BUILD)/final.odb $(call eco_patch,$(1),$(2))) $(2)/hash/vars/eco $(call eco_proof,$(1),$(2))
+$(2)/routed.odb: $(addprefix $(2)/hash/,flow/eco.tcl flow/eco_apply.tcl $(common) $(wildcard $(HOOKS)/eco_repair.tcl) $(BASE_BUILD)/final.odb $(call eco_patch,$(1),$(2)) $(call eco_edit_files,$(1))) $(2)/hash/vars/eco $(call eco_proof,$(1),$(2))
 	mkdir -p $(2)/logs $(2)/reports
 	BUILD=$(2) BASE_BUILD=$(BASE_BUILD) ECO_PATCH=$(call eco_patch,$(1),$(2)) $$(LAYOUT) flow/eco.tcl 2>&1 | tee $(2)/logs/eco.log
 

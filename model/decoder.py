@@ -18,7 +18,7 @@ PACKET_SLICE = 2
 # slice numbers this high never have entries, so the testbench misroutes them on purpose
 STRAY_SLICE = 1024
 
-REVISIONS = ("base", "eco1", "eco2")
+REVISIONS = ("base", "eco1", "eco2", "eco3")
 
 CATEGORY_SIZE = (16, 4, 15)
 SHARED_CONTEXTS = 8

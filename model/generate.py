@@ -1033,6 +1033,7 @@ REVISION_BUILDERS = {
     "eco1": [builder for builder in BUILDERS if builder.__name__ in REENCODED] + [neighbor_layer, left_mvd,
                                                                                  layer_decision, layer_reset],
     "eco2": [stream_error, error_reset],
+    "eco3": [],
 }
 
 
@@ -1124,9 +1125,9 @@ def main():
     print("%d cases, %d bytes" % (len(builders), total))
 
     # the base cases that run unchanged in the revision
-    if revision == "eco1" and not arguments.cases:
+    if revision != "base" and not arguments.cases:
         for builder in BUILDERS:
-            if builder.__name__ not in REENCODED:
+            if builder not in REVISION_BUILDERS[revision]:
                 status = unchanged(builder, revision)
                 failures += status != "ok"
                 print("%-13s base case, unchanged under %s  %s" % (builder.__name__, revision, status))

@@ -11,9 +11,12 @@ if [ -d "eco/$revision/cases" ]; then
     cp -r "eco/$revision/cases" "$folder/eco/$revision/"
 fi
 
-# both patches are diffs against the repository root
+# both patches are diffs against the repository root, and a revision that plays the base runs has no
+# bench patch
 for part in rtl bench; do
-    patch -d "$folder" -p1 --batch --no-backup-if-mismatch < "eco/$revision/$part.patch"
+    if [ "$part" = rtl ] || [ -f "eco/$revision/$part.patch" ]; then
+        patch -d "$folder" -p1 --batch --no-backup-if-mismatch < "eco/$revision/$part.patch"
+    fi
 done
 
 # paths in the patched design.json name the copy, counted from the repository root
