@@ -552,6 +552,10 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     }
 }
 
+# the end-entry fix of eco3, which eco1 carries
+source eco/eco3/end_entry.tcl
+end_entry_fix
+
 set patch [dict create revision eco1 cells $cells nets $nets reconnect $reconnect remove {}]
 set flops 0
 foreach cell $cells {

@@ -1,8 +1,7 @@
 diff --git a/rtl/engine.sv b/rtl/engine.sv
-index 59d3ce6..9e9d30b 100644
 --- a/rtl/engine.sv
 +++ b/rtl/engine.sv
-@@ -207,6 +207,9 @@ module engine (
+@@ -207,6 +207,9 @@
    logic [30:0] left_record;
    logic [30:0] top_record;
    logic [15:0] increments;
@@ -12,7 +11,7 @@ index 59d3ce6..9e9d30b 100644
    logic [1:0]  next_skip_increment;
    logic [1:0]  next_layer_increment;
    logic        macroblock_advance;
-@@ -238,6 +241,7 @@ module engine (
+@@ -238,6 +241,7 @@
      .left_record(left_record),
      .top_record(top_record),
      .increments(increments),
@@ -20,7 +19,7 @@ index 59d3ce6..9e9d30b 100644
      .next_skip_increment(next_skip_increment),
      .next_layer_increment(next_layer_increment),
      .op_regular(op_regular),
-@@ -253,6 +257,8 @@ module engine (
+@@ -253,6 +257,8 @@
      .list_start(list_start),
      .list_select(list_select),
      .list_bank(list_bank),
@@ -29,7 +28,7 @@ index 59d3ce6..9e9d30b 100644
      .macroblock_advance(macroblock_advance),
      .record_right(record_right),
      .record_bottom(record_bottom),
-@@ -273,6 +279,8 @@ module engine (
+@@ -273,6 +279,8 @@
      .ready(neighbors_ready),
      .start(start),
      .advance(macroblock_advance),
@@ -38,7 +37,7 @@ index 59d3ce6..9e9d30b 100644
      .record_right(record_right),
      .record_bottom(record_bottom),
      .left_available(left_available),
-@@ -280,6 +288,7 @@ module engine (
+@@ -280,6 +288,7 @@
      .left_record(left_record),
      .top_record(top_record),
      .increments(increments),
@@ -46,11 +45,23 @@ index 59d3ce6..9e9d30b 100644
      .next_skip_increment(next_skip_increment),
      .next_layer_increment(next_layer_increment),
      .address(address)
+@@ -436,9 +445,11 @@
+         end
+       endcase
+ 
++      // an abort in the cycle of the end entry's push leaves the state to the push, because that
++      // entry already closes the slice and a second, aborted one would follow
+       if (abort && state != S_IDLE) begin
+         discard <= 1'b1;
+-        if (state == S_INIT || state == S_START || state == S_DECODE || state == S_FINISH) begin
++        if (state == S_INIT || state == S_START || state == S_DECODE || (state == S_FINISH && !push_end)) begin
+           state <= S_FINISH;
+           aborted <= 1'b1;
+         end
 diff --git a/rtl/neighbor_store.sv b/rtl/neighbor_store.sv
-index 45ad911..d95308c 100644
 --- a/rtl/neighbor_store.sv
 +++ b/rtl/neighbor_store.sv
-@@ -9,6 +9,8 @@ module neighbor_store (
+@@ -9,6 +9,8 @@
  
    input  logic        start,
    input  logic        advance,
@@ -59,7 +70,7 @@ index 45ad911..d95308c 100644
    input  logic [30:0] record_right,
    input  logic [30:0] record_bottom,
  
-@@ -17,6 +19,7 @@ module neighbor_store (
+@@ -17,6 +19,7 @@
    output logic [30:0] left_record,
    output logic [30:0] top_record,
    output logic [15:0] increments,
@@ -67,7 +78,7 @@ index 45ad911..d95308c 100644
    output logic [1:0]  next_skip_increment,
    output logic [1:0]  next_layer_increment,
    output logic [15:0] address
-@@ -35,6 +38,7 @@ module neighbor_store (
+@@ -35,6 +38,7 @@
    logic        write_go;
    logic [7:0]  write_column;
    logic [30:0] snapshot;
@@ -75,7 +86,7 @@ index 45ad911..d95308c 100644
    logic [63:0] line_rdata;
  
    always_ff @(posedge clk) begin
-@@ -104,6 +108,7 @@ module neighbor_store (
+@@ -104,6 +108,7 @@
    logic [6:0]  next_mvd_x;
    logic [6:0]  next_mvd_y;
    logic [15:0] next_increments;
@@ -83,7 +94,7 @@ index 45ad911..d95308c 100644
  
    assign next_mvd_x = (next_left ? {1'b0, record_right[14:9]} : 7'd0)
                      + (next_top_ok ? {1'b0, next_top_record[14:9]} : 7'd0);
-@@ -111,7 +116,8 @@ module neighbor_store (
+@@ -111,7 +116,8 @@
                      + (next_top_ok ? {1'b0, next_top_record[20:15]} : 7'd0);
    assign next_increments = {
      layer_increment_now,
@@ -93,7 +104,7 @@ index 45ad911..d95308c 100644
      mvd_increment(next_mvd_x),
      mvd_increment(next_mvd_y),
      next_left && !record_right[4],
-@@ -124,6 +130,45 @@ module neighbor_store (
+@@ -124,6 +130,45 @@
      next_left && record_right[8:7] == 2'd2
    };
  
@@ -139,7 +150,7 @@ index 45ad911..d95308c 100644
    // the word of the column after the next is read a cycle after each advance and the finished
    // macroblock is written a cycle later, and with one or two columns the word read is the one
    // about to be written, so it comes from the snapshot
-@@ -153,6 +198,7 @@ module neighbor_store (
+@@ -153,6 +198,7 @@
        left_available <= 1'b0;
        top_available <= 1'b0;
        increments <= 16'd0;
@@ -147,7 +158,7 @@ index 45ad911..d95308c 100644
        read_column <= next_column_of(remainder[7:0]);
        read_bypass <= 1'b0;
      end
-@@ -168,15 +214,29 @@ module neighbor_store (
+@@ -168,15 +214,29 @@
        left_record <= record_right;
        top_record <= next_top_record;
        increments <= next_increments;
@@ -178,10 +189,9 @@ index 45ad911..d95308c 100644
      logic [8:0] stepped;
      stepped = {1'b0, value} + 9'd1;
 diff --git a/rtl/syntax_parser.sv b/rtl/syntax_parser.sv
-index c72374d..7461034 100644
 --- a/rtl/syntax_parser.sv
 +++ b/rtl/syntax_parser.sv
-@@ -17,6 +17,7 @@ module syntax_parser (
+@@ -17,6 +17,7 @@
    input  logic [30:0]  left_record,
    input  logic [30:0]  top_record,
    input  logic [15:0]  increments,
@@ -189,7 +199,7 @@ index c72374d..7461034 100644
    input  logic [1:0]   next_skip_increment,
    input  logic [1:0]   next_layer_increment,
  
-@@ -36,6 +37,9 @@ module syntax_parser (
+@@ -36,6 +37,9 @@
    output logic [2:0]   list_select,
    output logic         list_bank,
  
@@ -199,7 +209,7 @@ index c72374d..7461034 100644
    output logic         macroblock_advance,
    output logic [30:0]  record_right,
    output logic [30:0]  record_bottom,
-@@ -226,7 +230,7 @@ module syntax_parser (
+@@ -226,7 +230,7 @@
  
    // first contexts of the elements
    logic [7:0] type_base;
@@ -208,7 +218,7 @@ index c72374d..7461034 100644
    logic [7:0] first_mvd_y;
    logic [7:0] first_luma;
    logic [7:0] first_chroma;
-@@ -238,7 +242,10 @@ module syntax_parser (
+@@ -238,7 +242,10 @@
    logic [2:0] equal_increment;
  
    assign type_base = slice_p ? 8'd16 : 8'd8;
@@ -220,7 +230,7 @@ index c72374d..7461034 100644
    assign first_mvd_y = 8'd32 + {6'd0, mvd_increment[1]};
    assign first_luma = 8'd40 + {6'd0, luma_left0} + {5'd0, luma_top0, 1'b0};
    assign first_chroma = 8'd44 + {6'd0, chroma_increment0};
-@@ -286,7 +293,7 @@ module syntax_parser (
+@@ -286,7 +293,7 @@
            else begin
              next_element[v] = E_MBTYPE;
              next_count[v] = 6'd0;
@@ -229,7 +239,7 @@ index c72374d..7461034 100644
              next_bank[v] = 1'(v);
            end
          end
-@@ -886,11 +893,19 @@ module syntax_parser (
+@@ -886,11 +893,19 @@
      coded <= bin_select ? coded_after[!bin_inverted] : coded_after[bin_inverted];
    end
  
