@@ -57,7 +57,7 @@ common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
 .PHONY: equiv-final views picture readme-picture model check-floorplan early ci signoff sram-views clean FORCE
-.PHONY: check-flow-gate
+.PHONY: check-flow-gate function-eco3
 .PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
@@ -184,7 +184,7 @@ faults: $(BUILD)/final.odb
 	LAYOUT="$(LAYOUT)" LEFS="$(LEFS)" SLVT_CELLS='$(SLVT_CELLS)' bash checks/faults/plant.sh $(BUILD) $(BUILD)/faults
 
 # late changes, each a revision of the routed base
-REVISIONS = eco1 eco2
+REVISIONS = eco1 eco2 eco3
 
 # sign-off
 SIGNOFF_CONFIG = signoff/$(TOP).toml
@@ -205,6 +205,7 @@ ci: sram-views
 	rm -rf $(BUILD)/ci
 	$(STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(BUILD)/signoff_function
+	$(STEP) function-eco3 $(MAKE) function-eco3
 	$(STEP) model-compare python3 model/generate.py --compare
 	for revision in $(REVISIONS); do $(STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
 	$(STEP) flow $(MAKE) final
@@ -217,9 +218,14 @@ ci: sram-views
 	for check in $(subst _,-,$(CI_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
 	checks/step.sh --tally $(BUILD)/ci/steps
 
-# a clean build of the base and of each revision to GDS, sign-off of all three and every own check on each,
-# in one tally. The base is built alone. Then one sign-off runs at a time, in the order of DESIGNS, while the
-# revisions are laid out one after the other and the views and own checks run in two chains beside it. The
+# the function checks of the revision for today's streams, on its patched sources
+function-eco3: sram-views $(BUILD)-eco3/src/design.json
+	signoff run signoff/$(TOP)-eco3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(BUILD)/signoff_function_eco3
+
+# a clean build of the base and of each revision to GDS, sign-off of all four designs and every own check on
+# each, in one tally. The base is built alone. Then one sign-off runs at a time, in the order of DESIGNS, while
+# the revisions are laid out one after the other and the views and own checks run in two chains beside it. The
 # README's release section gives each step's threads, peak memory and time, which keep the steps that can run
 # at once under 38 GB and 15 cores. Thread counts are fixed, since a run repeats exactly only at a fixed count.
 # The machine's available memory and free disk are logged once a minute in resources.tsv.
@@ -238,15 +244,19 @@ signoff: sram-views
 
 signoff-schedule:
 	$(SIGNOFF_STEP) gds $(MAKE) gds
-	$(MAKE) -j 3 signoff-run-$(TOP)-eco2 signoff-checks-$(TOP)-eco1 signoff-checks-$(TOP)-eco2
+	$(MAKE) -j 3 signoff-run-$(TOP)-eco3 signoff-checks-$(TOP)-eco2 signoff-checks-$(TOP)-eco3
 
 # the order of the steps: one sign-off at a time, one layout at a time, and each check chain waits for its
-# revision's layout. eco1's checks wait for eco2's layout too, so that no more than three steps run at once.
+# revision's layout. The second chain (eco1, then eco3) starts once every revision is laid out, so that no
+# more than three steps run at once.
 signoff-layout-eco2: signoff-layout-eco1
+signoff-layout-eco3: signoff-layout-eco2
 signoff-run-$(TOP)-eco1: signoff-run-$(TOP) signoff-layout-eco1
 signoff-run-$(TOP)-eco2: signoff-run-$(TOP)-eco1 signoff-layout-eco2
-signoff-checks-$(TOP)-eco1: signoff-layout-eco2
+signoff-run-$(TOP)-eco3: signoff-run-$(TOP)-eco2 signoff-layout-eco3
+signoff-checks-$(TOP)-eco1: signoff-layout-eco3
 signoff-checks-$(TOP)-eco2: signoff-checks-$(TOP) signoff-layout-eco2
+signoff-checks-$(TOP)-eco3: signoff-checks-$(TOP)-eco1 signoff-layout-eco3
 
 # a revision is laid out at the thread count of its recorded runs
 signoff-layout-%:
