@@ -575,6 +575,19 @@ def edges(revision="base"):
     return case
 
 
+def end_reset(revision="base"):
+    case = Case("end_reset", 110, "two short slices of one layer each, for fabric resets swept across the end entry",
+                revision)
+    case.rules.append("Each slice has one layer, so no neighbor has the other layer and every revision decodes the")
+    case.rules.append("case alike. The test end_reset sweeps slice 0 on every engine, and slice 1 follows at the end.")
+    case.load_tables()
+    case.set_map(0b10)
+    light = dict(quadrant=0.1, chroma=(0.8, 0.15, 0.05), density=0.3)
+    case.add_slice(SLICE_P, 30, 4, 1, 5, macroblocks=4, knobs=Knobs(layer=("roi",), skip=0.3, **light))
+    case.add_slice(SLICE_I, 27, 4, 0, 6, macroblocks=3, knobs=Knobs(layer=("background",), **light))
+    return case
+
+
 # eco1: neighbors of the other layer
 
 def element(index):
@@ -1022,7 +1035,7 @@ def error_reset(revision="eco2"):
     return case
 
 
-BUILDERS = [workload, short, layer_switch, wide, config_live, truncated, reset, drop, edges]
+BUILDERS = [workload, short, layer_switch, wide, config_live, truncated, reset, drop, edges, end_reset]
 
 # Base cases with a neighbor of the other layer whose condition is set, so their streams decode differently
 # under eco1. They are encoded again with its contexts, from the same seeds and syntax.
@@ -1124,9 +1137,10 @@ def main():
     print("%d cases, %d bytes" % (len(builders), total))
 
     # the base cases that run unchanged in the revision
-    if revision == "eco1" and not arguments.cases:
+    if revision != "base":
         for builder in BUILDERS:
-            if builder.__name__ not in REENCODED:
+            named = not arguments.cases or builder.__name__ in arguments.cases
+            if named and builder not in REVISION_BUILDERS[revision]:
                 status = unchanged(builder, revision)
                 failures += status != "ok"
                 print("%-13s base case, unchanged under %s  %s" % (builder.__name__, revision, status))
