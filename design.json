@@ -63,7 +63,8 @@
       "tests/cases/truncated",
       "tests/cases/drop",
       "tests/cases/reset",
-      "tests/cases/edges"
+      "tests/cases/edges",
+      "tests/cases/end_reset"
     ],
     "seconds": 10,
     "plusargs": [
@@ -77,7 +78,7 @@
       "+test=truncated +case=truncated",
       "+test=drop +case=drop",
       "+test=edges +case=edges +gaps=10",
-      "+test=reset_fabric +case=reset",
+      "+test=reset_fabric +case=reset +next=end_reset",
       "+test=reset_core +case=reset"
     ]
   },

@@ -7,6 +7,7 @@ module dingle_ed_tb;
 
   string test_name;
   string case_name;
+  string next_test;
   int unsigned seed;
   int reset_at;
   int top_errors = 0;
@@ -43,6 +44,7 @@ module dingle_ed_tb;
   logic scan_mode = 1'b0;
   logic pause = 1'b0;
   logic [3:0] first_engine = 4'hf;
+  logic tables_kept = 1'b0;
   logic late_tail = 1'b0;
   logic [7:0] gap_percent = 8'd0;
   logic [7:0] junk_percent = 8'd0;
@@ -108,6 +110,7 @@ module dingle_ed_tb;
     .reserved         (reserved),
     .pause            (pause),
     .first_engine     (first_engine),
+    .tables_kept      (tables_kept),
     .late_tail        (late_tail),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tlast     (s_axis_tlast),
@@ -401,17 +404,22 @@ module dingle_ed_tb;
     #0.41 rst_n = 1'b1;
   endtask
 
-  // aborted slices drain before new slices start
-  task automatic drain_aborted();
+  // every engine idle and the queues quiet
+  task automatic settle_queues(input int cycles);
     int quiet;
     do
       @(posedge fabric_clk);
     while (free_engines != ENGINES);
     quiet = 0;
-    while (quiet < 64) begin
+    while (quiet < cycles) begin
       @(posedge clk);
       quiet = (roi_q_valid || bg_q_valid) ? 0 : quiet + 1;
     end
+  endtask
+
+  // aborted slices drain before new slices start
+  task automatic drain_aborted();
+    settle_queues(64);
     @(negedge clk) close_aborted = 1'b1;
     @(negedge clk) close_aborted = 1'b0;
     hold_starts = 1'b0;
@@ -460,11 +468,16 @@ module dingle_ed_tb;
     drain_aborted();
   endtask
 
-  // engine turns
+  // engine turns and the end entry sweep
   longint clk_count = 0;
   int turn_engine = -1;
   longint turn_head [2];
   longint turn_end [2];
+  int watch_engine = -1;
+  longint watch_header = -1;
+  int watch_ends [2];
+  longint watch_end [2];
+  logic [127:0] watch_entry [2][2];
 
   always @(posedge clk) begin
     clk_count++;
@@ -479,17 +492,28 @@ module dingle_ed_tb;
         if (entry[118] && turn_end[queue] < 0)
           turn_end[queue] = clk_count;
       end
+      if (watch_engine >= 0 && taken && entry[122:120] == 3'(watch_engine)) begin
+        if (entry[119] && watch_header < 0)
+          watch_header = clk_count;
+        if (entry[118]) begin
+          if (watch_ends[queue] == 0)
+            watch_end[queue] = clk_count;
+          if (watch_ends[queue] < 2)
+            watch_entry[queue][watch_ends[queue]] = entry;
+          watch_ends[queue]++;
+        end
+      end
     end
   end
 
   // no engine busy, no packet in flight and the configuration applied
-  task automatic quiet_stream();
+  task automatic quiet_stream(input int cycles);
     int quiet;
     do
       @(posedge fabric_clk);
     while (!(configured && free_engines == ENGINES));
     quiet = 0;
-    while (quiet < 100) begin
+    while (quiet < cycles) begin
       @(posedge fabric_clk);
       quiet = s_axis_tready && !s_axis_tvalid && free_engines == ENGINES ? quiet + 1 : 0;
     end
@@ -514,11 +538,10 @@ module dingle_ed_tb;
     for (int turn = 0; turn < ENGINES; turn++) begin
       wait_finished();
       @(negedge fabric_clk);
-      sender.restart_case();
-      sender.skip_tables = 1'b1;
+      sender.replay();
       played = 0;
       forever begin
-        quiet_stream();
+        quiet_stream(100);
         if (sender_done)
           break;
         engine = (played + turn) % ENGINES;
@@ -572,8 +595,7 @@ module dingle_ed_tb;
     for (int queue = 0; queue < 2; queue++) begin
       wait_finished();
       @(negedge fabric_clk);
-      sender.restart_case();
-      sender.skip_tables = 1'b1;
+      sender.replay();
       name = queue == 0 ? "roi_q" : "bg_q";
       if (queue == 0)
         roi_hold = 1'b1;
@@ -625,19 +647,159 @@ module dingle_ed_tb;
     #0.1 first_engine = 4'hf;
   endtask
 
-  initial begin
-    int value;
+  // The fabric reset is placed by clk cycles after the header entry, because the header entry is on the core
+  // clock like the abort, while the first packet crosses from the fabric clock with a cycle of jitter.
+  localparam int END_BEFORE = 28;
+  localparam int END_AFTER = 3;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("reset_at=%d", reset_at))
-      reset_at = 100;
+  // slice 0 of the case alone on an engine, with the stream quiet and every engine idle
+  task automatic start_watched(input int engine);
+    quiet_stream(24);
+    watch_engine = engine;
+    watch_header = -1;
+    watch_ends = '{0, 0};
+    watch_end = '{-1, -1};
+    first_engine = 4'(engine);
+    hold_starts = 1'b0;
+    do
+      @(posedge fabric_clk);
+    while (!(start_mark && s_axis_tvalid && s_axis_tready));
+    if (start_slice != 0 || s_axis_tdata[61:59] != 3'(engine))
+      fail($sformatf("slice %0d started on engine %0d instead of slice 0 on engine %0d", start_slice,
+                     s_axis_tdata[61:59], engine));
+    #0.1 hold_starts = 1'b1;
+    first_engine = 4'hf;
+    wait (watch_header >= 0);
+  endtask
 
-    case (test_name)
+  function automatic string end_entries(input int queue);
+    string name;
+    string text;
+    name = queue == 0 ? "roi_q" : "bg_q";
+    text = $sformatf("%0d end entries on %s", watch_ends[queue], name);
+    for (int i = 0; i < watch_ends[queue] && i < 2; i++)
+      text = {text, $sformatf(" %h", watch_entry[queue][i])};
+    return text;
+  endfunction
+
+  // a play without reset gives the cycles from the header entry to the end entry on each queue
+  task automatic timed_play(input int engine, output int span [2]);
+    start_watched(engine);
+    wait (watch_ends[0] > 0 && watch_ends[1] > 0);
+    settle_queues(16);
+    for (int queue = 0; queue < 2; queue++)
+      span[queue] = int'(watch_end[queue] - watch_header);
+    if (watch_ends[0] != 1 || watch_ends[1] != 1)
+      fail($sformatf("slice 0 on engine %0d without reset: %s, %s", engine, end_entries(0), end_entries(1)));
+    @(negedge fabric_clk);
+    sender.replay();
+  endtask
+
+  // One play with fabric_rst_n asserted 0.2 ns after the clk edge at an offset from the header entry. The outcome
+  // is A for aborted end entries and N for normal ones, the same on both queues. D marks a normal end entry
+  // followed by another, and - anything else.
+  task automatic end_reset_play(input int engine, input int offset, input int span [2], input int last,
+                                output byte outcome);
+    logic [127:0] roi_end;
+    logic [127:0] bg_end;
+
+    start_watched(engine);
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (clk_count < watch_header + offset);
+    #0.15 fabric_rst_n = 1'b0;
+    repeat (12) @(posedge fabric_clk);
+    #0.41 fabric_rst_n = 1'b1;
+    settle_queues(16);
+    @(negedge clk) close_aborted = 1'b1;
+    @(negedge clk) close_aborted = 1'b0;
+
+    roi_end = watch_entry[0][0];
+    bg_end = watch_entry[1][0];
+    outcome = "-";
+    if (watch_ends[0] == 1 && watch_ends[1] == 1 && roi_end[97] == bg_end[97])
+      outcome = roi_end[97] ? "A" : "N";
+    else if (watch_ends[0] > 0 && watch_ends[1] > 0 && !roi_end[97] && !bg_end[97])
+      outcome = "D";
+    if (outcome != "A" && outcome != "N")
+      fail($sformatf("slice 0 on engine %0d, fabric reset %0d cycles after the header entry, %0d before %s: %s, %s",
+                     engine, offset, last - offset, "the end entry", end_entries(0), end_entries(1)));
+    else if (outcome == "N" && (watch_end[0] - watch_header != span[0] || watch_end[1] - watch_header != span[1]))
+      fail($sformatf("slice 0 on engine %0d, fabric reset at %0d cycles: end entries at %0d and %0d, %0d and %0d %s",
+                     engine, offset, watch_end[0] - watch_header, watch_end[1] - watch_header, span[0], span[1],
+                     "without reset"));
+  endtask
+
+  task automatic end_reset_sequence();
+    int reference [2];
+    int span [2];
+    int last;
+    int first_normal;
+    bit switched_once;
+    byte outcome;
+    string outcomes;
+
+    // The first play writes the tables, and the later ones go without them, after every fabric reset too.
+    timed_play(0, reference);
+    tables_kept = 1'b1;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      timed_play(engine, span);
+      if (span[0] != reference[0] || span[1] != reference[1])
+        fail($sformatf("slice 0 on engine %0d: end entries %0d and %0d cycles after the header entry, %0d and %0d %s",
+                       engine, span[0], span[1], reference[0], reference[1], "in the first play"));
+      last = span[0] > span[1] ? span[0] : span[1];
+      if (last <= END_BEFORE) begin
+        fail($sformatf("end entry %0d cycles after the header entry, too soon for the sweep", last));
+        return;
+      end
+
+      // An abort that reaches the engine before it pushes the end entry gives aborted end entries, and a later
+      // one leaves the normal end entries alone, so the outcomes switch once.
+      outcomes = "";
+      for (int offset = last - END_BEFORE; offset <= last + END_AFTER; offset++) begin
+        end_reset_play(engine, offset, span, last, outcome);
+        outcomes = {outcomes, string'(outcome)};
+      end
+      first_normal = -1;
+      switched_once = outcomes[0] == "A";
+      for (int i = 0; i < outcomes.len(); i++) begin
+        if (outcomes[i] != "A" && first_normal < 0)
+          first_normal = i;
+        if (outcomes[i] == "-" || first_normal >= 0 && outcomes[i] == "A")
+          switched_once = 1'b0;
+      end
+      $display("NOTE %0.1f ns: engine %0d, fabric resets from %0d cycles before to %0d after the end entry at %0d: %s",
+               $realtime, engine, END_BEFORE, END_AFTER, last, outcomes);
+      if (!switched_once || first_normal < 0)
+        fail($sformatf("engine %0d: the fabric reset sweep does not switch once from aborted to normal end entries",
+                       engine));
+      else
+        $display("NOTE engine %0d: the first normal end entry has the reset %0d cycles before it", engine,
+                 END_BEFORE - first_normal);
+    end
+    watch_engine = -1;
+
+    // the whole case after the last reset
+    quiet_stream(24);
+    hold_starts = 1'b0;
+  endtask
+
+  task automatic read_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
+    sender.read_case(folder);
+    scoreboard.read_case(folder);
+  endtask
+
+  task automatic apply_settings(input string test);
+    vary_ready = 1'b0;
+    gap_percent = 8'd0;
+    junk_percent = 8'd0;
+    spread = 1'b0;
+    late_tail = 1'b0;
+    case (test)
       "backpressure": begin
         vary_ready = 1'b1;
         gap_percent = 8'd10;
@@ -656,6 +818,24 @@ module dingle_ed_tb;
       "idle": hold_starts = 1'b1;
       default: ;
     endcase
+  endtask
+
+  initial begin
+    int value;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = 100;
+    if (!$value$plusargs("next=%s", next_test))
+      next_test = "";
+    read_case(case_name);
+
+    apply_settings(test_name);
     if ($value$plusargs("gaps=%d", value))
       gap_percent = 8'(value);
     if ($value$plusargs("junk=%d", value))
@@ -701,6 +881,27 @@ module dingle_ed_tb;
     if (queue_full) begin
       queue_full_plays();
       wait_finished();
+    end
+
+    // a second test on its own case, with the engines idle and in functional mode
+    if (next_test != "") begin
+      test_name = next_test;
+      case_name = next_test;
+      scan_mode = 1'b0;
+      apply_settings(test_name);
+      case (test_name)
+        "end_reset": hold_starts = 1'b1;
+        default: ;
+      endcase
+      @(negedge fabric_clk);
+      read_case(case_name);
+      case (test_name)
+        "end_reset": end_reset_sequence();
+        default: ;
+      endcase
+      wait_finished();
+      if (missing_slices != 0)
+        fail($sformatf("%0d slices of case %s were never decoded completely", missing_slices, case_name));
     end
     finish_run();
   end

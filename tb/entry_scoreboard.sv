@@ -49,7 +49,7 @@ module entry_scoreboard #(
   int slice_macroblocks [SLICE_LIMIT];
   int slice_done [SLICE_LIMIT];
   int expected_slices;
-  int case_errors;
+  int case_errors = 0;
   int run_errors;
 
   // one instance for every slice start seen on the stream
@@ -86,18 +86,14 @@ module entry_scoreboard #(
     return queue == ROI ? "roi_q" : "bg_q";
   endfunction
 
-  initial begin
-    string name;
+  // case loading, at time 0 and between the cases of a run, once every slice has closed
+  task automatic read_case(input string folder);
     int line;
     int slice;
 
-    case_errors = 0;
-    if (!$value$plusargs("case=%s", name))
-      if (!$value$plusargs("test=%s", name))
-        name = "short";
     for (int i = 0; i < ENTRY_LIMIT; i++)
       expected[i] = '0;
-    $readmemh({"tests/cases/", name, "/expected.hex"}, expected);
+    $readmemh({folder, "/expected.hex"}, expected);
 
     for (int s = 0; s < SLICE_LIMIT; s++) begin
       for (int q = 0; q < 2; q++) begin
@@ -131,7 +127,7 @@ module entry_scoreboard #(
       line++;
     end
     if (expected[line][143:140] != 4'hf || line == 0) begin
-      $display("ERROR expected.hex of case %s: bad line %0d (%h)", name, line + 1, expected[line]);
+      $display("ERROR %s/expected.hex: bad line %0d (%h)", folder, line + 1, expected[line]);
       case_errors++;
     end
 
@@ -142,12 +138,13 @@ module entry_scoreboard #(
         expected_slices++;
         for (int q = 0; q < 2; q++)
           if (list_head[q][s] < 0 || !expected[list_head[q][s]][119] || !expected[list_tail[q][s]][118]) begin
-            $display("ERROR expected.hex of case %s: slice %0d is not framed on %s", name, s, queue_name(q));
+            $display("ERROR %s/expected.hex: slice %0d is not framed on %s", folder, s, queue_name(q));
             case_errors++;
           end
       end
     end
-  end
+    done_count = 0;
+  endtask
 
   initial begin
     instance_count = 0;

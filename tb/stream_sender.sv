@@ -12,6 +12,7 @@ module stream_sender #(
   input  logic [3:0]  reserved,
   input  logic        pause,
   input  logic [3:0]  first_engine,
+  input  logic        tables_kept,
   input  logic        late_tail,
   output logic [63:0] s_axis_tdata,
   output logic        s_axis_tlast,
@@ -55,7 +56,7 @@ module stream_sender #(
   int ordered_count;
   int slice_head [SLICE_LIMIT];
   int slice_tail [SLICE_LIMIT];
-  int case_errors;
+  int case_errors = 0;
   int run_errors;
 
   // sender state
@@ -114,21 +115,16 @@ module stream_sender #(
     return packet_slice[packet] < 0 && header[63:62] == 2'd1 && header[61:60] <= 2'd1;
   endfunction
 
-  // case loading
-  initial begin
-    string name;
+  // case loading, at time 0 and between the cases of a run
+  task automatic read_case(input string folder);
     int line;
     int first_line;
     int slice;
     logic [3:0] kind;
 
-    case_errors = 0;
-    if (!$value$plusargs("case=%s", name))
-      if (!$value$plusargs("test=%s", name))
-        name = "short";
     for (int i = 0; i < WORD_LIMIT; i++)
       stream[i] = '0;
-    $readmemh({"tests/cases/", name, "/stream.hex"}, stream);
+    $readmemh({folder, "/stream.hex"}, stream);
     for (int s = 0; s < SLICE_LIMIT; s++) begin
       slice_head[s] = -1;
       slice_tail[s] = -1;
@@ -140,7 +136,7 @@ module stream_sender #(
     while (stream[line][79:76] != 4'hf) begin
       kind = stream[line][79:76];
       if ((kind != 4'd1 && kind != 4'd2) || packet_count == PACKET_LIMIT || line >= WORD_LIMIT - 8) begin
-        $display("ERROR stream.hex of case %s: bad line %0d (%h)", name, line + 1, stream[line]);
+        $display("ERROR %s/stream.hex: bad line %0d (%h)", folder, line + 1, stream[line]);
         case_errors++;
         break;
       end
@@ -163,7 +159,7 @@ module stream_sender #(
           slice_head[slice] = packet_count;
           ordered[ordered_count++] = packet_count;
           if (!stream[first_line][53]) begin
-            $display("ERROR stream.hex of case %s: slice %0d does not open with a first packet", name, slice);
+            $display("ERROR %s/stream.hex: slice %0d does not open with a first packet", folder, slice);
             case_errors++;
           end
         end else begin
@@ -175,10 +171,12 @@ module stream_sender #(
     end
 
     if (packet_count == 0) begin
-      $display("ERROR case %s has no stream packets (tests/cases/%s/stream.hex)", name, name);
+      $display("ERROR %s/stream.hex has no stream packets", folder);
       case_errors++;
     end
-  end
+    restart_case();
+    skip_tables = 0;
+  endtask
 
   task automatic restart_case();
     ordered_next = 0;
@@ -188,9 +186,16 @@ module stream_sender #(
     end
   endtask
 
+  // the case once more, without its table writes
+  task automatic replay();
+    restart_case();
+    skip_tables = 1;
+  endtask
+
+  // the init tables keep their contents through a fabric reset, so the case can go again without its writes
   task automatic reset_sender();
     restart_case();
-    skip_tables = 0;
+    skip_tables = tables_kept;
     for (int e = 0; e < 8; e++) begin
       state[e] = AWAIT;
       credit[e] = 0;

@@ -1,19 +1,19 @@
 diff --git a/design.json b/design.json
-index 12df9a7..a204f59 100644
+index 5b35d24..f89e8ba 100644
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,9 @@
-       "tests/cases/truncated",
+@@ -64,7 +64,9 @@
        "tests/cases/drop",
        "tests/cases/reset",
--      "tests/cases/edges"
-+      "tests/cases/edges",
+       "tests/cases/edges",
+-      "tests/cases/end_reset"
++      "tests/cases/end_reset",
 +      "eco/eco2/cases/stream_error",
 +      "eco/eco2/cases/error_reset"
      ],
      "seconds": 10,
      "plusargs": [
-@@ -74,11 +76,11 @@
+@@ -75,11 +77,11 @@
        "+test=config_live +case=config_live",
        "+test=layer_switch +case=layer_switch +turns=1",
        "+test=wide +case=wide",
@@ -21,70 +21,56 @@ index 12df9a7..a204f59 100644
 +      "+test=truncated +case=truncated +revision=eco2 +next=stream_error",
        "+test=drop +case=drop",
        "+test=edges +case=edges +gaps=10",
-       "+test=reset_fabric +case=reset",
+       "+test=reset_fabric +case=reset +next=end_reset",
 -      "+test=reset_core +case=reset"
 +      "+test=reset_core +case=reset +revision=eco2 +next=error_reset"
      ]
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index bb0a3af..e9c60cc 100644
+index 87e30b6..f6c32e6 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
-@@ -7,6 +7,8 @@ module dingle_ed_tb;
+@@ -7,6 +7,7 @@ module dingle_ed_tb;
  
    string test_name;
    string case_name;
 +  string revision;
-+  string next_test;
+   string next_test;
    int unsigned seed;
    int reset_at;
-   int top_errors = 0;
-@@ -43,6 +45,8 @@ module dingle_ed_tb;
+@@ -44,6 +45,7 @@ module dingle_ed_tb;
    logic scan_mode = 1'b0;
    logic pause = 1'b0;
    logic [3:0] first_engine = 4'hf;
 +  logic [3:0] only_engine = 4'hf;
-+  logic tables_kept = 1'b0;
+   logic tables_kept = 1'b0;
    logic late_tail = 1'b0;
    logic [7:0] gap_percent = 8'd0;
-   logic [7:0] junk_percent = 8'd0;
-@@ -108,6 +112,8 @@ module dingle_ed_tb;
+@@ -110,6 +112,7 @@ module dingle_ed_tb;
      .reserved         (reserved),
      .pause            (pause),
      .first_engine     (first_engine),
 +    .only_engine      (only_engine),
-+    .tables_kept      (tables_kept),
+     .tables_kept      (tables_kept),
      .late_tail        (late_tail),
      .s_axis_tdata     (s_axis_tdata),
-     .s_axis_tlast     (s_axis_tlast),
-@@ -625,19 +631,207 @@ module dingle_ed_tb;
-     #0.1 first_engine = 4'hf;
+@@ -785,9 +788,183 @@ module dingle_ed_tb;
+     hold_starts = 1'b0;
    endtask
  
--  initial begin
--    int value;
 +  // Resets are placed by clk cycles after the header entry of a slice whose first 9 bits are 510. The count
 +  // starts there because the header entry is on the core clock, like the abort, while the first packet
 +  // crosses from the fabric clock with a cycle of jitter.
 +  localparam int SWEEP_ENGINE = ENGINES - 1;
 +  localparam int SWEEP_BEFORE = 48;
 +  localparam int SWEEP_AROUND = 12;
- 
--    if (!$value$plusargs("test=%s", test_name))
--      test_name = "workload";
--    if (!$value$plusargs("case=%s", case_name))
--      case_name = test_name;
--    if (!$value$plusargs("seed=%d", seed))
--      seed = 1;
--    if (!$value$plusargs("reset_at=%d", reset_at))
--      reset_at = 100;
++
 +  longint clk_cycle = 0;
 +  longint sweep_header = -1;
 +  longint sweep_end = -1;
 +  logic sweep_error = 1'b0;
- 
--    case (test_name)
++
 +  always @(posedge clk) begin
 +    clk_cycle++;
 +    for (int queue = 0; queue < 2; queue++) begin
@@ -123,18 +109,6 @@ index bb0a3af..e9c60cc 100644
 +    hold_starts = 1'b0;
 +  endtask
 +
-+  task automatic settle_queues();
-+    int quiet;
-+    do
-+      @(posedge fabric_clk);
-+    while (free_engines != ENGINES);
-+    quiet = 0;
-+    while (quiet < 64) begin
-+      @(posedge clk);
-+      quiet = (roi_q_valid || bg_q_valid) ? 0 : quiet + 1;
-+    end
-+  endtask
-+
 +  // One play of the case with a reset at a clk offset from the header entry. The outcome is E for the end
 +  // entries with the error tag, A for those of a fabric reset abort, and - for none.
 +  task automatic swept_reset(input bit core, input int offset, output byte outcome);
@@ -157,7 +131,7 @@ index bb0a3af..e9c60cc 100644
 +    else
 +      fabric_rst_n = 1'b1;
 +
-+    settle_queues();
++    settle_queues(64);
 +    if (!core) begin
 +      @(negedge clk) close_aborted = 1'b1;
 +      @(negedge clk) close_aborted = 1'b0;
@@ -259,25 +233,14 @@ index bb0a3af..e9c60cc 100644
 +    return folder;
 +  endfunction
 +
-+  task automatic read_case(input string name);
-+    string folder;
+   task automatic read_case(input string name);
+     string folder;
+-    folder = {"tests/cases/", name};
 +    folder = case_folder(name);
-+    $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
-+    sender.read_case(folder);
-+    scoreboard.read_case(folder);
-+  endtask
-+
-+  task automatic apply_settings(input string test);
-+    vary_ready = 1'b0;
-+    gap_percent = 8'd0;
-+    junk_percent = 8'd0;
-+    spread = 1'b0;
-+    late_tail = 1'b0;
-+    case (test)
-       "backpressure": begin
-         vary_ready = 1'b1;
-         gap_percent = 8'd10;
-@@ -653,9 +847,35 @@ module dingle_ed_tb;
+     $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
+     sender.read_case(folder);
+     scoreboard.read_case(folder);
+@@ -815,6 +992,12 @@ module dingle_ed_tb;
          gap_percent = 8'd10;
          junk_percent = 8'd15;
        end
@@ -290,213 +253,46 @@ index bb0a3af..e9c60cc 100644
        "idle": hold_starts = 1'b1;
        default: ;
      endcase
-+  endtask
-+
-+  initial begin
-+    int value;
-+
-+    if (!$value$plusargs("test=%s", test_name))
-+      test_name = "workload";
-+    if (!$value$plusargs("case=%s", case_name))
-+      case_name = test_name;
-+    if (!$value$plusargs("seed=%d", seed))
-+      seed = 1;
-+    if (!$value$plusargs("reset_at=%d", reset_at))
-+      reset_at = 100;
+@@ -831,6 +1014,8 @@ module dingle_ed_tb;
+       seed = 1;
+     if (!$value$plusargs("reset_at=%d", reset_at))
+       reset_at = 100;
 +    if (!$value$plusargs("revision=%s", revision))
 +      revision = "";
-+    if (!$value$plusargs("next=%s", next_test))
-+      next_test = "";
-+    read_case(case_name);
-+
-+    apply_settings(test_name);
-     if ($value$plusargs("gaps=%d", value))
-       gap_percent = 8'(value);
-     if ($value$plusargs("junk=%d", value))
-@@ -702,6 +922,24 @@ module dingle_ed_tb;
-       queue_full_plays();
+     if (!$value$plusargs("next=%s", next_test))
+       next_test = "";
+     read_case(case_name);
+@@ -891,12 +1076,17 @@ module dingle_ed_tb;
+       apply_settings(test_name);
+       case (test_name)
+         "end_reset": hold_starts = 1'b1;
++        "error_reset": begin
++          hold_starts = 1'b1;
++          only_engine = 4'(SWEEP_ENGINE);
++        end
+         default: ;
+       endcase
+       @(negedge fabric_clk);
+       read_case(case_name);
+       case (test_name)
+         "end_reset": end_reset_sequence();
++        "error_reset": error_reset_sequence();
+         default: ;
+       endcase
        wait_finished();
-     end
-+
-+    // a second test on its own case, with the engines idle
-+    if (next_test != "") begin
-+      test_name = next_test;
-+      case_name = next_test;
-+      apply_settings(test_name);
-+      if (test_name == "error_reset") begin
-+        hold_starts = 1'b1;
-+        only_engine = 4'(SWEEP_ENGINE);
-+      end
-+      @(negedge fabric_clk);
-+      read_case(case_name);
-+      if (test_name == "error_reset")
-+        error_reset_sequence();
-+      wait_finished();
-+      if (missing_slices != 0)
-+        fail($sformatf("%0d slices of case %s were never decoded completely", missing_slices, case_name));
-+    end
-     finish_run();
-   end
- 
-diff --git a/tb/entry_scoreboard.sv b/tb/entry_scoreboard.sv
-index de700c7..5f9c1b7 100644
---- a/tb/entry_scoreboard.sv
-+++ b/tb/entry_scoreboard.sv
-@@ -49,7 +49,7 @@ module entry_scoreboard #(
-   int slice_macroblocks [SLICE_LIMIT];
-   int slice_done [SLICE_LIMIT];
-   int expected_slices;
--  int case_errors;
-+  int case_errors = 0;
-   int run_errors;
- 
-   // one instance for every slice start seen on the stream
-@@ -86,18 +86,14 @@ module entry_scoreboard #(
-     return queue == ROI ? "roi_q" : "bg_q";
-   endfunction
- 
--  initial begin
--    string name;
-+  // case loading, at time 0 and between the cases of a run, once every slice has closed
-+  task automatic read_case(input string folder);
-     int line;
-     int slice;
- 
--    case_errors = 0;
--    if (!$value$plusargs("case=%s", name))
--      if (!$value$plusargs("test=%s", name))
--        name = "short";
-     for (int i = 0; i < ENTRY_LIMIT; i++)
-       expected[i] = '0;
--    $readmemh({"tests/cases/", name, "/expected.hex"}, expected);
-+    $readmemh({folder, "/expected.hex"}, expected);
- 
-     for (int s = 0; s < SLICE_LIMIT; s++) begin
-       for (int q = 0; q < 2; q++) begin
-@@ -131,7 +127,7 @@ module entry_scoreboard #(
-       line++;
-     end
-     if (expected[line][143:140] != 4'hf || line == 0) begin
--      $display("ERROR expected.hex of case %s: bad line %0d (%h)", name, line + 1, expected[line]);
-+      $display("ERROR %s/expected.hex: bad line %0d (%h)", folder, line + 1, expected[line]);
-       case_errors++;
-     end
- 
-@@ -142,12 +138,13 @@ module entry_scoreboard #(
-         expected_slices++;
-         for (int q = 0; q < 2; q++)
-           if (list_head[q][s] < 0 || !expected[list_head[q][s]][119] || !expected[list_tail[q][s]][118]) begin
--            $display("ERROR expected.hex of case %s: slice %0d is not framed on %s", name, s, queue_name(q));
-+            $display("ERROR %s/expected.hex: slice %0d is not framed on %s", folder, s, queue_name(q));
-             case_errors++;
-           end
-       end
-     end
--  end
-+    done_count = 0;
-+  endtask
- 
-   initial begin
-     instance_count = 0;
 diff --git a/tb/stream_sender.sv b/tb/stream_sender.sv
-index 6cf75af..ddd3c15 100644
+index 956b718..ddd3c15 100644
 --- a/tb/stream_sender.sv
 +++ b/tb/stream_sender.sv
-@@ -12,6 +12,8 @@ module stream_sender #(
+@@ -12,6 +12,7 @@ module stream_sender #(
    input  logic [3:0]  reserved,
    input  logic        pause,
    input  logic [3:0]  first_engine,
 +  input  logic [3:0]  only_engine,
-+  input  logic        tables_kept,
+   input  logic        tables_kept,
    input  logic        late_tail,
    output logic [63:0] s_axis_tdata,
-   output logic        s_axis_tlast,
-@@ -55,7 +57,7 @@ module stream_sender #(
-   int ordered_count;
-   int slice_head [SLICE_LIMIT];
-   int slice_tail [SLICE_LIMIT];
--  int case_errors;
-+  int case_errors = 0;
-   int run_errors;
- 
-   // sender state
-@@ -114,21 +116,16 @@ module stream_sender #(
-     return packet_slice[packet] < 0 && header[63:62] == 2'd1 && header[61:60] <= 2'd1;
-   endfunction
- 
--  // case loading
--  initial begin
--    string name;
-+  // case loading, at time 0 and between the cases of a run
-+  task automatic read_case(input string folder);
-     int line;
-     int first_line;
-     int slice;
-     logic [3:0] kind;
- 
--    case_errors = 0;
--    if (!$value$plusargs("case=%s", name))
--      if (!$value$plusargs("test=%s", name))
--        name = "short";
-     for (int i = 0; i < WORD_LIMIT; i++)
-       stream[i] = '0;
--    $readmemh({"tests/cases/", name, "/stream.hex"}, stream);
-+    $readmemh({folder, "/stream.hex"}, stream);
-     for (int s = 0; s < SLICE_LIMIT; s++) begin
-       slice_head[s] = -1;
-       slice_tail[s] = -1;
-@@ -140,7 +137,7 @@ module stream_sender #(
-     while (stream[line][79:76] != 4'hf) begin
-       kind = stream[line][79:76];
-       if ((kind != 4'd1 && kind != 4'd2) || packet_count == PACKET_LIMIT || line >= WORD_LIMIT - 8) begin
--        $display("ERROR stream.hex of case %s: bad line %0d (%h)", name, line + 1, stream[line]);
-+        $display("ERROR %s/stream.hex: bad line %0d (%h)", folder, line + 1, stream[line]);
-         case_errors++;
-         break;
-       end
-@@ -163,7 +160,7 @@ module stream_sender #(
-           slice_head[slice] = packet_count;
-           ordered[ordered_count++] = packet_count;
-           if (!stream[first_line][53]) begin
--            $display("ERROR stream.hex of case %s: slice %0d does not open with a first packet", name, slice);
-+            $display("ERROR %s/stream.hex: slice %0d does not open with a first packet", folder, slice);
-             case_errors++;
-           end
-         end else begin
-@@ -175,10 +172,12 @@ module stream_sender #(
-     end
- 
-     if (packet_count == 0) begin
--      $display("ERROR case %s has no stream packets (tests/cases/%s/stream.hex)", name, name);
-+      $display("ERROR %s/stream.hex has no stream packets", folder);
-       case_errors++;
-     end
--  end
-+    restart_case();
-+    skip_tables = 0;
-+  endtask
- 
-   task automatic restart_case();
-     ordered_next = 0;
-@@ -188,9 +187,16 @@ module stream_sender #(
-     end
-   endtask
- 
-+  // the case once more, without its table writes
-+  task automatic replay();
-+    restart_case();
-+    skip_tables = 1;
-+  endtask
-+
-+  // the init tables keep their contents through a fabric reset, so the case can go again without its writes
-   task automatic reset_sender();
-     restart_case();
--    skip_tables = 0;
-+    skip_tables = tables_kept;
-     for (int e = 0; e < 8; e++) begin
-       state[e] = AWAIT;
-       credit[e] = 0;
-@@ -291,6 +297,8 @@ module stream_sender #(
+@@ -296,6 +297,8 @@ module stream_sender #(
    function automatic int free_engine_for_start();
      int choices [8];
      int count;
