@@ -161,4 +161,4 @@ rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a
      - medium
      - eco2 keeps the pushed entry (the abort no longer overrides the cycle of the push). The base and eco1
        keep the fault, because their RTL is frozen. A consumer sees it only after a fabric reset.
-     - eco2 error_reset. No base run reaches that cycle.
+     - end_reset after reset_fabric, on every engine, which the base and eco1 fail; eco2 error_reset

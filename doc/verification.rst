@@ -90,6 +90,40 @@ not, each with a pass or fail line.
 
 ``make faults`` plants a bad input for each layout check in a copy of the build and expects it to fail.
 
+Listed misses
+-------------
+
+A test that a design fails stays in its run as a miss. The test ``end_reset``, which follows
+``reset_fabric`` (``tb/README.rst``), sweeps a fabric reset across the push of a slice's end entry, one play
+for each ``clk`` cycle from 28 cycles before the end entry to 3 after it, on every engine. An abort that
+reaches an engine in the cycle of the push leaves the base engine finishing, and it pushes a second, aborted
+end entry for a slice that has already closed (:doc:`design_review`, row 21). The base RTL is frozen, and
+``eco1`` does not yet carry the fix of ``eco2``, so the run ``reset_fabric`` fails on both.
+
+.. list-table:: Outcomes on each engine, in offset order
+   :header-rows: 1
+
+   * - Design
+     - Outcomes
+     - Result
+   * - base
+     - ``AAAAAAAAAAAAAAADNNNNNNNNNNNNNNNN``
+     - Fails with 12 errors. On each engine the reset 13 cycles before the end entry, 408 cycles after the
+       header entry, gives the normal end entry and then an aborted copy on both queues (engine 0:
+       ``285c0010...012c...`` and then ``285c0012...012c...``), which the scoreboard reports as an entry
+       from an engine that has no slice.
+   * - ``eco1``
+     - as the base
+     - Fails as the base.
+   * - ``eco2``
+     - ``AAAAAAAAAAAAAAANNNNNNNNNNNNNNNNN``
+     - Passes.
+
+``A`` stands for aborted end entries, ``N`` for normal ones and ``D`` for a normal end entry followed by an
+aborted copy. The simulator and the sign-off bench give the same outcomes. Sign-off judges coverage and
+mutants only when every run passes with no mutant on, so it judges neither on the base while the miss stands,
+and the same rule holds for ``eco1``.
+
 Mutant survivors
 ----------------
 
@@ -188,3 +222,7 @@ lengthen the ``layer_switch`` run from 5 to 52 us of simulated time (70 us with 
 ``eco1``), and the queue-full plays lengthen the ``backpressure`` run on ``workload`` from 30 to 98 us. The
 same runs report 7.8 s of RTL simulation for the twelve runs of the base, 10.6 s for ``eco1`` and 10.4 s for
 ``eco2``, against the bench's budget of 40 s.
+
+The test ``end_reset`` lengthens the ``reset_fabric`` run from 35 to 101 us of simulated time and from 1.2 to
+2.7 s. The sign-off bench then takes 11.3 s for the twelve runs of the base, 12.7 s for ``eco1`` and 11.8 s
+for ``eco2``.

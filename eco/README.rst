@@ -10,16 +10,19 @@ base RTL, testbench and cases stay as they are.
 
 The reference model decodes every revision (``--revision`` of ``model/decoder.py``).
 ``python3 model/generate.py --revision REVISION`` writes the cases of a revision to ``eco/REVISION/cases``, and
-``--check`` and ``--compare`` work as for the base cases.
+``--check`` and ``--compare`` work as for the base cases. For a revision the generator also decodes the base
+cases that it does not encode again with the revision's rules, and fails where one decodes differently.
 
 Testbench
 ---------
 
-Both patches let a run take cases of the revision and play a second test after its own. The sign-off command
-takes at most twelve runs, and the base already has twelve, so each new test follows a base run instead of
-taking a run of its own.
+The sign-off command takes at most twelve runs, and the base already has twelve, so each new test follows a
+base run through the base testbench's ``+next=TEST`` (``tb/README.rst``) instead of taking a run of its own.
+Both patches add the plusarg below, by which a run takes the cases of the revision, and their own tests. The
+base run ``reset_fabric`` keeps its second test ``end_reset`` in both revisions. Its case decodes the same
+under every revision, so it has no encoding of its own in ``eco/REVISION/cases``.
 
-.. list-table:: Plusargs added
+.. list-table:: Plusarg added
    :header-rows: 1
 
    * - Plusarg
@@ -28,14 +31,10 @@ taking a run of its own.
    * - ``+revision=REVISION``
      - none
      - a case of the same name in ``eco/REVISION/cases`` replaces the one in ``tests/cases``
-   * - ``+next=TEST``
-     - none
-     - once the run's own test has ended with every slice decoded, the test ``TEST`` on the case of that name,
-       with the engines idle
 
 The ``eco2`` patch also adds the tests ``stream_error`` and ``error_reset``. For the second, the sender can
-start slices on one engine only and send the case again after a fabric reset without its table writes. The
-bench still looks at nothing but the ports, so it runs on the netlists unchanged.
+start slices on one engine only. The bench still looks at nothing but the ports, so it runs on the netlists
+unchanged.
 
 eco1
 ----
@@ -156,8 +155,9 @@ Resets
 The base streams are encoded with the base contexts. A base case in which a neighbor of the other layer has a
 condition set decodes differently under ``eco1``, so it is encoded again with the contexts of ``eco1``, from
 the same seed and the same syntax elements, in ``eco/eco1/cases`` under the same name. The generator checks
-that the new encoding decodes to the base case's entries, and that the base stream does not. Eight of the nine
-base cases need it. ``config_live`` decodes the same under both rules and runs unchanged.
+that the new encoding decodes to the base case's entries, and that the base stream does not. Eight of the ten
+base cases need it. ``config_live`` and ``end_reset`` decode the same under both rules and run unchanged.
+``end_reset`` has one layer in each slice, so no neighbor has the other layer.
 
 .. list-table:: Base slices that decode differently under eco1
    :header-rows: 1
@@ -201,8 +201,10 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
      - ``wide`` encoded again, then the test ``layer_decision``
    * - ``edges``
      - ``edges`` encoded again, then the test ``layer_reset``
-   * - ``truncated``, ``reset_fabric``, ``reset_core``
-     - the case of the same name (``reset`` for the reset runs), encoded again
+   * - ``truncated``, ``reset_core``
+     - the case of the same name (``reset`` for the reset run), encoded again
+   * - ``reset_fabric``
+     - ``reset`` encoded again, then the test ``end_reset`` on the base case
 
 .. list-table:: Cases of eco1
    :header-rows: 1
@@ -260,7 +262,7 @@ eco2
 ----
 
 Every base run runs unchanged. The slices of the base cases never start at 510 or 511, and a truncated slice
-keeps the error bit 0, so their expected entries are the same under ``eco2``.
+keeps the error bit 0, so their expected entries are the same under ``eco2``, as the generator checks.
 
 .. list-table:: Runs of eco2
    :header-rows: 1
@@ -272,7 +274,7 @@ keeps the error bit 0, so their expected entries are the same under ``eco2``.
    * - ``reset_core``
      - ``reset`` of the base, then the test ``error_reset``
    * - the other ten base runs
-     - their base cases, unchanged
+     - their base cases and tests, unchanged
 
 .. list-table:: Cases of eco2
    :header-rows: 1
@@ -316,11 +318,10 @@ the cycles that the core reset takes to empty the queues.
 Open failure
 ------------
 
-A fabric reset whose abort reaches an engine in the cycle in which the engine pushes its end entry makes it
-push a second end entry, although the slice has already closed. The base engine does this at an ordinary
-slice end, which no base run reaches. It showed when ``error_reset`` was played with ordinary slices on the
-base RTL, a fabric reset 13 cycles before the end entry leaving an aborted copy after it. The ``eco2`` engine
-does it at the abort of an abandoned slice, and ``error_reset`` finds it at the first offset after the abort,
-where the end entry ``337c0002000000000000000000000000`` of engine 3 leaves each queue twice. The run
-``reset_core`` of ``eco2`` fails on it. An abort that meets the push of the end entry must leave the entry as
-pushed.
+A fabric reset whose abort reaches an engine in the cycle in which the engine pushes its end entry makes the
+base engine push a second, aborted end entry, although the slice has already closed. The test ``end_reset``
+of the run ``reset_fabric`` sweeps that cycle on every engine (``tb/README.rst``). The base and ``eco1`` fail
+it at the reset 13 cycles before the end entry, where the end entry of engine 0 leaves each queue normal
+(``285c0010...``) and then aborted (``285c0012...``). ``eco2`` leaves an end entry that the abort meets in
+the cycle of its push as pushed, and passes ``end_reset``. Its ``error_reset`` had found the same fault at
+the abort of an abandoned slice, and passes too. ``eco1`` keeps the fault until it carries that change.
