@@ -2,10 +2,12 @@ Late changes
 ============
 
 Each late change is a revision of the frozen design: ``eco1`` makes a neighbor of the other layer unavailable
-for context selection, and ``eco2`` abandons a slice whose offset reaches the range. The exact rules are in
-``doc/syntax.rst`` (Late changes). The folder ``eco/REVISION/`` holds the RTL change (``rtl.patch``), the
-testbench change with the run list of the revision (``bench.patch``) and the revision's test cases
-(``cases/``). The build copies the sources, applies both patches with ``patch -p1`` and builds the copy, so the
+for context selection, ``eco2`` abandons a slice whose offset reaches the range, and ``eco3`` keeps an end
+entry that a fabric reset meets in the cycle of its push. The rules of ``eco1`` and ``eco2`` are in
+``doc/syntax.rst`` (Late changes), and that of ``eco3`` is the interface specification's rule for a fabric
+reset. ``eco1`` and ``eco2`` carry the change of ``eco3`` too. The folder ``eco/REVISION/`` holds the RTL
+change (``rtl.patch``), the testbench change with the run list of the revision (``bench.patch``, which
+``eco3`` does not need) and the revision's test cases (``cases/``). The build copies the sources, applies both patches with ``patch -p1`` and builds the copy, so the
 base RTL, testbench and cases stay as they are.
 
 The reference model decodes every revision (``--revision`` of ``model/decoder.py``).
@@ -314,6 +316,28 @@ and then the next offset is. The core reset has a synchronizer of its own, and t
 reset take up to 10 ns (11 cycles) to act, so the core reset sweeps 12 cycles either side of that offset, and
 on to the end entry. Its outcomes switch once from no end entry to the error entries, and the switch gives
 the cycles that the core reset takes to empty the queues.
+
+eco3
+----
+
+``eco3`` is the base with the fix of the duplicated end entry (``doc/design_review.rst``, row 21), for the
+streams of today. Its RTL change is one condition of the engine: an abort in the cycle in which the engine
+pushes its end entry no longer sends it back to ``S_FINISH`` or sets ``aborted``, so the engine drains the
+slice that the pushed entry has closed. The abort still sets ``discard`` and flushes the input buffer in that
+cycle, as in the base. ``eco2`` has the same change, beside its stream errors, and ``eco1`` carries it.
+
+``eco3`` has no bench patch and no cases of its own. It plays the base runs, whose cases the model decodes
+the same under ``eco3``, and ``end_reset`` after ``reset_fabric`` sweeps the fault on every engine.
+
+Netlist change
+   Synthesis of the patched RTL changes one net in each engine, the override that reaches the state register
+   and ``aborted``. The patch that ``scripts/eco_patch.py`` generates from it adds 4 cells an engine (16 in
+   all). The hand edit ``eco/eco3/end_entry.tcl`` forms the same net from nets of the base in 3 cells an
+   engine (an AO21, an AND3 and a NAND2, 12 in all), because the override is a NAND2 of two base nets and
+   the other term is driven by an inverter whose input can be read. A NAND4 would save one more cell an
+   engine, but the design bars the kit's xp cells. The edit is sourced by ``eco/eco3/edit.tcl`` and by
+   ``eco1``'s edit, so both revisions have the same cells, and the equivalence checker proves each edited
+   netlist equal to its patched RTL before the layout step runs.
 
 Open failure
 ------------
