@@ -49,3 +49,20 @@ dingle_ed-eco2,setup_slack_ns,0.086204
 dingle_ed-eco2,synth_cells,71498
 dingle_ed-eco2,timed_endpoints,59488
 dingle_ed-eco2,wire_length_um,518651
+dingle_ed-eco3,bench_cycles_per_bin,1.196
+dingle_ed-eco3,bench_idle_end_ns,5731
+dingle_ed-eco3,bench_idle_start_ns,3028
+dingle_ed-eco3,cell_area_um2,12237.9
+dingle_ed-eco3,cells_changed,12
+dingle_ed-eco3,core_area_um2,42511.3
+dingle_ed-eco3,die_area_um2,44281.7
+dingle_ed-eco3,excepted_endpoints,3632
+dingle_ed-eco3,exceptions,10
+dingle_ed-eco3,hold_slack_ns,0.007865
+dingle_ed-eco3,max_delays_ns,0.9
+dingle_ed-eco3,period_ns,0.9009
+dingle_ed-eco3,power_mw,60.5968
+dingle_ed-eco3,setup_slack_ns,0.086328
+dingle_ed-eco3,synth_cells,71031
+dingle_ed-eco3,timed_endpoints,59472
+dingle_ed-eco3,wire_length_um,516985
