@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below was shown with a
 concrete failing case, and each fix is now part of the specification. Rows 1 to 14 come from that review and
-rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a late change. A covering check marked "planned" does not exist yet.
+rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a late change after the RTL
+freeze, and is fixed by the late change ``eco3``.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a
        11,264 tag bits in flops would cost about 23,000 cells, and the eco2 error bit about 1,000 new flops.
      - high
      - An entry is 128 bits, an 11-bit tag above a 117-bit payload, and there are no separate tag ports.
-     - workload (tag of every entry), eco2 sign-off run (cells added, planned)
+     - workload (tag of every entry), eco2 sign-off (116 cells added for the error bit)
    * - 2
      - A core reset alone left the sender mid-packet with ``s_axis_tvalid`` high, so after release a payload
        word was taken as a header and could write an init table. The idle credits were also added to the
@@ -76,7 +77,7 @@ rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a
      - medium
      - Every slice opens with a header entry and closes with an end entry on both queues, aborted slices
        too.
-     - workload, truncated, reset_fabric, eco2 sign-off run (planned)
+     - workload, truncated, reset_fabric, eco2 stream_error (end entries with the error bit on both queues)
    * - 10
      - Configuration writes met initialization reads on the single-port tables. Either an initialization
        mixed old and new words, or the FIFO head waited up to 1,536 cycles while the other engines starved.
@@ -159,6 +160,8 @@ rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a
        engine finishing, so it pushes a second, aborted end entry for the same slice. Found by the eco2 reset
        sweep after the RTL freeze.
      - medium
-     - eco2 keeps the pushed entry (the abort no longer overrides the cycle of the push). The base and eco1
-       keep the fault, because their RTL is frozen. A consumer sees it only after a fabric reset.
-     - end_reset after reset_fabric, on every engine, which the base and eco1 fail; eco2 error_reset
+     - The abort no longer overrides the cycle of the push, so the pushed entry stands. The late change eco3
+       makes this fix alone on the frozen base, eco1 carries it and eco2 has it. The base keeps the fault,
+       because its RTL is frozen. A consumer sees it only after a fabric reset.
+     - end_reset after reset_fabric on every engine, which eco1, eco2 and eco3 pass and the base fails as a
+       listed miss; eco3 and eco1 sign-off; eco2 error_reset

@@ -61,10 +61,10 @@ overflows.
 Slices cut by either reset must be sent again. After a fabric reset their end entries carry the aborted bit,
 and after a core reset they leave no end entry at all.
 
-In the base revision and in eco1, a fabric reset whose abort reaches an engine in the cycle that the engine
+In the base revision, a fabric reset whose abort reaches an engine in the cycle that the engine
 pushes a slice's end entry makes the engine push a second, aborted end entry for that slice. A consumer that
 keeps the framing across a fabric reset must drop an end entry that follows an end entry of the same engine
-and channel. eco2 does not have this fault.
+and channel. eco1, eco2 and eco3 do not have this fault.
 
 Placement in the SoC
 --------------------
@@ -107,7 +107,7 @@ Hand-off views
 --------------
 
 The Makefile builds these views for each revision from a clean checkout, with ``make views`` for the base and
-``make views-eco1`` and ``make views-eco2`` for the revisions, in ``build/dingle_ed/views`` and
+``make views-eco1``, ``make views-eco2`` and ``make views-eco3`` for the revisions, in ``build/dingle_ed/views`` and
 ``build/dingle_ed-REV/views``.
 
 .. list-table::
@@ -139,7 +139,7 @@ proofs, and the timing, idle-power and IR reports.
 Revisions
 ---------
 
-Three revisions are built. They share the outline, pins, macros, clock tree and power grid, so any one can
+Four designs are built, the base and three revisions. They share the outline, pins, macros, clock tree and power grid, so any one can
 replace another without a change to the SoC floorplan. Their netlists, Liberty views and parasitics differ.
 
 .. list-table::
@@ -150,18 +150,23 @@ replace another without a change to the SoC floorplan. Their netlists, Liberty v
      - Use
    * - base
      - none
+     - the frozen start, which keeps the duplicated end entry after a fabric reset
+   * - eco3
+     - An abort that reaches an engine in the cycle of its end entry's push leaves that entry as the slice's
+       only end entry.
      - current streams
    * - eco1
      - A neighbor macroblock of the other layer counts as unavailable when context increments are derived.
-     - streams coded under the context-selection corrigendum, once it is approved
+     - streams coded under the context-selection corrigendum, once it is approved. It carries the change
+       of eco3.
    * - eco2
      - When the offset reaches the range, the engine abandons the slice, and its end entries on both queues
        carry the aborted bit and the error bit (tag bit 117).
-     - once the reconstruction team approves the error tag
+     - once the reconstruction team approves the error tag. It has the change of eco3.
 
 Each revision was built from the routed base by its script and signed off with the base's limits. The
-figures and the state of each are in the README and in ``runs/``. eco1 exceeds the limit of 300 changed
-cells, because its change reaches the context select that feeds the arithmetic decoder in the same cycle.
+figures and the state of each are in the README and in ``runs/``. Each late change stays within 300 cells
+added or resized and 1,000 moved.
 
 What was not checked
 --------------------

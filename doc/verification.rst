@@ -97,8 +97,10 @@ A test that a design fails stays in its run as a miss. The test ``end_reset``, w
 ``reset_fabric`` (``tb/README.rst``), sweeps a fabric reset across the push of a slice's end entry, one play
 for each ``clk`` cycle from 28 cycles before the end entry to 3 after it, on every engine. An abort that
 reaches an engine in the cycle of the push leaves the base engine finishing, and it pushes a second, aborted
-end entry for a slice that has already closed (:doc:`design_review`, row 21). The base RTL is frozen, and
-``eco1`` does not yet carry the fix of ``eco2``, so the run ``reset_fabric`` fails on both.
+end entry for a slice that has already closed (:doc:`design_review`, row 21). The base RTL is frozen, so
+the run ``reset_fabric`` fails on the base. ``eco3`` fixes the fault on the base, ``eco1`` carries that fix
+and ``eco2`` has it, and all three pass. The outcomes below are from the sign-off bench on the RTL of each
+design.
 
 .. list-table:: Outcomes on each engine, in offset order
    :header-rows: 1
@@ -112,17 +114,17 @@ end entry for a slice that has already closed (:doc:`design_review`, row 21). Th
        header entry, gives the normal end entry and then an aborted copy on both queues (engine 0:
        ``285c0010...012c...`` and then ``285c0012...012c...``), which the scoreboard reports as an entry
        from an engine that has no slice.
-   * - ``eco1``
-     - as the base
-     - Fails as the base.
-   * - ``eco2``
+   * - ``eco1``, ``eco2``, ``eco3``
      - ``AAAAAAAAAAAAAAANNNNNNNNNNNNNNNNN``
-     - Passes.
+     - Pass. The reset that meets the push leaves the normal end entry alone, 421 cycles after the header
+       entry.
 
 ``A`` stands for aborted end entries, ``N`` for normal ones and ``D`` for a normal end entry followed by an
 aborted copy. The simulator and the sign-off bench give the same outcomes. Sign-off judges coverage and
-mutants only when every run passes with no mutant on, so it judges neither on the base while the miss stands,
-and the same rule holds for ``eco1``.
+mutants only when every run passes with no mutant on, so it judges neither on the base while the miss stands.
+The base's pending list names the failing item of the bench, of the gate-level check on both netlists, and
+of coverage and mutants. ``eco3``, whose RTL differs from the base's only in the fix, gives the coverage and
+mutant figures of that RTL.
 
 Mutant survivors
 ----------------
