@@ -128,9 +128,9 @@ Mutant survivors
 ----------------
 
 The sign-off draws its mutants from the text of each expression, 30 over all modules and 20 more in control
-logic, and places a mutant inside an engine in one engine instance. The base and ``eco2`` get the same draw
-with the default seed. The RTL change of ``eco1`` rewrites expressions of ``neighbor_store``, so its draw
-takes two mutants of its own (4, which is caught, and 109) in place of two of the base (13 and 98, both
+logic, and places a mutant inside an engine in one engine instance. The base, ``eco2`` and ``eco3`` get the
+same draw with the default seed. The RTL change of ``eco1`` rewrites expressions of ``neighbor_store``, so its
+draw takes two mutants of its own (4, which is caught, and 109) in place of two of the base (13 and 98, both
 caught). The mutants numbered between a removed one and its replacement move by one. The mutants below
 survived the earlier runs of the bench in at least one draw. Two of them are caught by the engine turns of the
 ``layer_switch`` run, which play each slice of the case alone on every engine and require the same cycles from
@@ -140,7 +140,7 @@ on ``workload``, which keep one queue full while slices end (``tb/README.rst``).
 .. list-table::
    :header-rows: 1
 
-   * - Base, ``eco2``
+   * - Base, ``eco2``, ``eco3``
      - ``eco1``
      - Unit
      - Signal
@@ -226,3 +226,110 @@ same runs report 7.8 s of RTL simulation for the twelve runs of the base, 10.6 s
 The test ``end_reset`` lengthens the ``reset_fabric`` run from 35 to 101 us of simulated time and from 1.2 to
 2.7 s. The sign-off bench then takes 11.3 s for the twelve runs of the base, 12.7 s for ``eco1`` and 11.8 s
 for ``eco2``.
+
+``signoff run --only design,bench,mutants`` on ``eco3`` at commit ``abff595`` catches 27 of 30 and 18 of 20,
+and its survivors are 7, 23, 27, 91 and 106 of the table above. It reports 9.9 s of RTL simulation for the
+twelve runs, and the mutants take 577 s on 4 threads. None of its 50 mutants lies on the condition that
+``eco3`` changes. The engine's three (5, 95 and 103) are all caught.
+
+Mutants of eco3's change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The condition that ``eco3`` changes selects the states in which a fabric reset's abort sends the engine to
+``S_FINISH`` and sets ``aborted``::
+
+    state == S_INIT || state == S_START || state == S_DECODE || (state == S_FINISH && !push_end)
+
+Its mutants are drawn by hand in ``tests/mutants/eco3`` (``README.rst`` there), of the kinds that sign-off
+uses, over every part of the ``S_FINISH`` term and the ``||`` that joins it. ``push_end`` is
+``state == S_FINISH && entry_count != 2'd2``, and its mutants change only the copy that the term reads.
+``play.sh`` plays each through the twelve runs in the simulator. The revision passes every run, 12 mutants
+are caught and 8 change no output. Every mutant is caught by ``reset_fabric`` alone, and all but one by its
+test ``end_reset``, which the table gives as the outcomes on engine 0 (``tb/README.rst``). The bench stops at
+20 errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 02
+     - ``!push_end`` stuck at 1, which is the base
+     - Caught by ``end_reset``, ``AAAAAAAAAAAAAAADNNNNNNNNNNNNNNNN`` as in the base, 12 errors, the first
+       ``roi_q entry from engine 0, which has no slice: 285c0012...``
+   * - 03
+     - ``push_end`` inverted in the term
+     - As 02
+   * - 04
+     - the term's ``&&`` turned to ``||``, so the term holds in every state but the push
+     - Caught by ``end_reset``, ``AAAAAAAAAAAAAAADDDDNNNNNNNNNNNNN``. An abort in ``S_DRAIN`` also sends the
+       engine back to push an aborted copy. 20 errors, the first as for 02.
+   * - 06
+     - the term stuck at 1
+     - As 04
+   * - 08
+     - ``state == S_FINISH`` stuck at 1 in the term, which leaves ``!push_end``
+     - Caught by ``end_reset``, ``AAAAAAAAAAAAAAANDDDNNNNNNNNNNNNN``, 20 errors
+   * - 09
+     - bit 0 of ``S_FINISH`` inverted in the term, which gives ``S_DRAIN``
+     - Caught by ``end_reset``, ``AAAAAAAAAAAAAAANDDNNNNNNNNNNNNNN``, 20 errors
+   * - 10
+     - bit 1 of ``S_FINISH`` inverted in the term, which gives ``S_DONE``
+     - Caught by ``end_reset``, ``AAAAAAAAAAAAAAANNNDNNNNNNNNNNNNN``, 12 errors
+   * - 12
+     - ``state == S_FINISH`` stuck at 0 in the term's ``push_end``, so the term is the base's
+     - As 02
+   * - 14
+     - ``entry_count != 2'd2`` stuck at 0 in the term's ``push_end``, the same
+     - As 02
+   * - 16
+     - ``!=`` inverted in the term's ``push_end``, so the term is ``state == S_FINISH && push_end``
+     - As 02
+   * - 19
+     - bit 1 of ``2'd2`` inverted in the term's ``push_end``, so the term holds with the packer empty
+     - As 02, because the engine pushes the end entry of slice 0 of ``end_reset`` with its packer empty
+   * - 20
+     - the ``||`` before the term turned to ``&&``, so an abort in ``S_DECODE`` is ignored
+     - Caught by the first part of ``reset_fabric``. The slices that its first fabric reset catches never
+       end, ``no progress for 30000 cycles``.
+   * - 01
+     - ``!push_end`` stuck at 0
+     - Equal to the revision, the term is false
+   * - 05
+     - the term stuck at 0
+     - Equal, as 01
+   * - 07
+     - ``state == S_FINISH`` stuck at 0 in the term
+     - Equal, as 01
+   * - 11
+     - bit 2 of ``S_FINISH`` inverted in the term, which gives ``S_IDLE``
+     - Equal, as 01, since the enclosing ``state != S_IDLE`` excludes that state
+   * - 13
+     - ``state == S_FINISH`` stuck at 1 in the term's ``push_end``
+     - Equal, the term becomes ``state == S_FINISH && entry_count == 2'd2``, the same function
+   * - 15
+     - ``entry_count != 2'd2`` stuck at 1 in the term's ``push_end``
+     - Equal, as 01
+   * - 17
+     - the ``&&`` of the term's ``push_end`` turned to ``||``
+     - Equal, as 01
+   * - 18
+     - bit 0 of ``2'd2`` inverted in the term's ``push_end``
+     - Equal, as 01, since the term then needs a count of 3, which the two-entry packer never holds
+
+A false term changes nothing, because an engine that waits in ``S_FINISH`` with two entries has already set
+``aborted``. The engine enters ``S_FINISH`` with ``aborted`` clear only after its ``end_of_slice_flag`` bin
+commits. That bin fired with entry room, which needs an empty packer, or one entry and no push due from the
+bin before, and it pushes no entry of its own. The packer holds at most one entry when the engine enters
+``S_FINISH``, and the end entry is the only push there. With two entries waiting, the case statement keeps
+``S_FINISH`` and ``aborted`` is set, so the override writes the values that both registers take anyway.
+``discard`` and the buffer flush do not depend on the term. ``end_room.sby`` in the same folder proves the
+invariant by k-induction on the engine, from reset, with every input and the SRAM read data free. It passes
+in about 10 s on the engines of ``eco3`` and of the base, and fails its induction step when ``entry_room``
+is widened to ``entry_count != 2'd2``.
+
+No hand-drawn mutant survives that a test could catch. A test of the false term would need an engine waiting
+in ``S_FINISH`` for entry room on a slice that is not aborted, and no input sequence reaches that state. The
+term that ``eco3`` adds is false wherever it could act, and the base's ``S_FINISH`` term acted only in the
+cycle of the push, so the fix has the function of the condition without that term.
