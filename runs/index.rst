@@ -242,8 +242,17 @@ records hold the cause, the fix and the report lines.
      - as in runs 10, 22 and 18
      - 0
      - 12,237, 12,275, 12,244 cells
+   * - :doc:`24_eco3`
+     - ``48beae0``
+     - eco3 and eco1 with the end-entry fix: both SIGNOFF PASS with --record, 12 and 276 cells added
+     - +86.3, +86.3
+     - 0
+     - +7.9, +8.6 (FF)
+     - as in run 22
+     - 0
+     - 12,238, 12,276 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
-eco2 and run 22 for eco1, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
+eco2 and run 24 for eco1 and eco3, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
 rows (runs 13 and 14), which described layouts that the flow no longer builds, and run 17 showed that a
 design without rows fails the check.

@@ -18,20 +18,20 @@ dingle_ed,wire_length_um,516955
 dingle_ed-eco1,bench_cycles_per_bin,1.196
 dingle_ed-eco1,bench_idle_end_ns,5731
 dingle_ed-eco1,bench_idle_start_ns,3028
-dingle_ed-eco1,cell_area_um2,12275
-dingle_ed-eco1,cells_changed,264
+dingle_ed-eco1,cell_area_um2,12276
+dingle_ed-eco1,cells_changed,276
 dingle_ed-eco1,core_area_um2,42511.3
 dingle_ed-eco1,die_area_um2,44281.7
 dingle_ed-eco1,excepted_endpoints,3632
 dingle_ed-eco1,exceptions,10
-dingle_ed-eco1,hold_slack_ns,0.008683
+dingle_ed-eco1,hold_slack_ns,0.008637
 dingle_ed-eco1,max_delays_ns,0.9
 dingle_ed-eco1,period_ns,0.9009
-dingle_ed-eco1,power_mw,60.6485
-dingle_ed-eco1,setup_slack_ns,0.0865
-dingle_ed-eco1,synth_cells,71452
+dingle_ed-eco1,power_mw,60.6486
+dingle_ed-eco1,setup_slack_ns,0.086275
+dingle_ed-eco1,synth_cells,71891
 dingle_ed-eco1,timed_endpoints,59568
-dingle_ed-eco1,wire_length_um,519203
+dingle_ed-eco1,wire_length_um,519228
 dingle_ed-eco2,bench_cycles_per_bin,1.196
 dingle_ed-eco2,bench_idle_end_ns,5731
 dingle_ed-eco2,bench_idle_start_ns,3028
