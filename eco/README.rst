@@ -339,13 +339,14 @@ Netlist change
    ``eco1``'s edit, so both revisions have the same cells, and the equivalence checker proves each edited
    netlist equal to its patched RTL before the layout step runs.
 
-Open failure
-------------
+The base's listed miss
+----------------------
 
 A fabric reset whose abort reaches an engine in the cycle in which the engine pushes its end entry makes the
 base engine push a second, aborted end entry, although the slice has already closed. The test ``end_reset``
-of the run ``reset_fabric`` sweeps that cycle on every engine (``tb/README.rst``). The base and ``eco1`` fail
-it at the reset 13 cycles before the end entry, where the end entry of engine 0 leaves each queue normal
-(``285c0010...``) and then aborted (``285c0012...``). ``eco2`` leaves an end entry that the abort meets in
-the cycle of its push as pushed, and passes ``end_reset``. Its ``error_reset`` had found the same fault at
-the abort of an abandoned slice, and passes too. ``eco1`` keeps the fault until it carries that change.
+of the run ``reset_fabric`` sweeps that cycle on every engine (``tb/README.rst``). The base fails it at the
+reset 13 cycles before the end entry, where the end entry of engine 0 leaves each queue normal
+(``285c0010...``) and then aborted (``285c0012...``). The base's RTL is frozen, so the miss stays listed in
+``signoff/pending``. ``eco3``, ``eco1`` and ``eco2`` leave an end entry that the abort meets in the cycle of
+its push as pushed, and pass ``end_reset``. ``eco2``'s ``error_reset`` had found the same fault at the abort
+of an abandoned slice, and passes too.
