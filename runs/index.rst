@@ -251,6 +251,15 @@ records hold the cause, the fix and the report lines.
      - as in run 22
      - 0
      - 12,238, 12,276 cells
+   * - :doc:`25_release_1_2`
+     - ``54320cd``
+     - release 1.2, make signoff as committed: eco1, eco2 and eco3 SIGNOFF PASS, the base SIGNOFF OPEN on its listed end_reset rows, 39 passed and 0 failed
+     - +84.7, +86.3, +86.2, +86.3
+     - 0
+     - +7.9, +8.6, +7.9, +7.9 (FF)
+     - as in runs 10, 24 and 18
+     - 0
+     - 12,237, 12,276, 12,244, 12,238 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
 eco2 and run 24 for eco1 and eco3, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
