@@ -25,7 +25,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # leaf clock gates
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) -except $::env(CLOCK_GATE_EXCLUDE)
 
-synthesize -stages $out/stages
+# an effort given by name gives another netlist than the default, even where the name is the default's, so the
+# base, whose netlist is frozen, names none
+if {$::env(SYNTH_EFFORT) ne ""} {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+} else {
+    synthesize -stages $out/stages
+}
 write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt

@@ -9,7 +9,7 @@ $(SYNTH_NETLIST): $(call stamps,tools/synth.tcl $(SYNTH_SDC) constraints/environ
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
-	CLOCK_GATE_EXCLUDE="$(CLOCK_GATE_EXCLUDE)" TOP=$(TOP) THREADS=$(THREADS) \
+	CLOCK_GATE_EXCLUDE="$(CLOCK_GATE_EXCLUDE)" TOP=$(TOP) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 
 # equivalence of the synthesized netlist with the RTL
