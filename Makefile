@@ -3,19 +3,40 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+include flow/config.mk
+
+# GRADE names a speed grade, today's function through the whole flow at a core clock of its own, in
+# build/dingle_ed-GRADE with the settings of flow/grade_GRADE.mk. Its sources are made when the make starts,
+# whenever the content of what they are made from has changed.
+GRADES = 1g25
+ifdef GRADE
+BUILD = build/dingle_ed-$(GRADE)
+DESIGN_JSON = $(BUILD)/src/design.json
+include flow/grade_$(GRADE).mk
+GRADE_INPUTS = scripts/grade_sources.py scripts/eco_sources.sh design.json eco/$(GRADE_REVISION)/rtl.patch \
+	$(sort $(wildcard rtl/* macros/*))
+GRADE_SOURCES := $(shell mkdir -p $(BUILD)/hash && cat $(GRADE_INPUTS) | sha256sum | \
+	cmp -s - $(BUILD)/hash/grade_sources && echo kept || { python3 scripts/grade_sources.py $(GRADE_REVISION) \
+	$(BUILD)/src $(GRADE_PERIOD_NS) >&2 && cat $(GRADE_INPUTS) | sha256sum > $(BUILD)/hash/grade_sources && echo made; })
+ifeq ($(GRADE_SOURCES),)
+$(error the sources of grade $(GRADE) could not be made)
+endif
+endif
+
 # REV names a late-change revision, which is built and checked in a folder of its own from patched sources.
 # A BUILD of build/dingle_ed-REV names it too.
+ifndef GRADE
 REV := $(patsubst build/dingle_ed-%,%,$(filter build/dingle_ed-%,$(BUILD)))
+endif
 ifdef REV
 BUILD = build/dingle_ed-$(REV)
 DESIGN_JSON = $(BUILD)/src/design.json
 endif
 BUILD ?= build/dingle_ed
 DESIGN_JSON ?= design.json
-FLOW_HOME ?= /opt/orfs/flow
-PYTHON_EXE ?= python3
-
-include flow/config.mk
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -30,12 +51,14 @@ $(H)/%: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
+# the core clock and the repairs' aim reach every stage through the constraints and the hooks
+GRADE_VARS = CORE_PERIOD CORE_SETUP_UNCERTAINTY CROSSING_BOUND REPAIR_AIM SETUP_MARGIN
 define settings
 $(H)/vars/$(1): FORCE
 	@mkdir -p $$(@D)
-	@echo '$(foreach name,$(2),$(name)=$($(name)))' | cmp -s - $$@ || echo '$(foreach name,$(2),$(name)=$($(name)))' > $$@
+	@echo '$(foreach name,$(2) $(GRADE_VARS),$(name)=$($(name)))' | cmp -s - $$@ || echo '$(foreach name,$(2) $(GRADE_VARS),$(name)=$($(name)))' > $$@
 endef
-$(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_KEEP_UNITS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCLUDE))
+$(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_EFFORT SYNTH_KEEP_UNITS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCLUDE))
 $(eval $(call settings,floorplan,TOP DONT_USE SLVT_CELLS CELL_LEFS MACRO_LEFS SLOW_LIBS CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP TAP_DISTANCE SCAN_TWINS))
 $(eval $(call settings,scan,SCAN_TWINS SCAN_EXCLUDE))
 $(eval $(call settings,grid,BUMP_PITCH MESH_STRAPS MESH_WIDTH))
@@ -48,6 +71,7 @@ $(eval $(call settings,finish,FILL_CELLS))
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SLVT_CELLS SCAN_TWINS TOP BUILD
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP
 export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
+export CORE_PERIOD CORE_SETUP_UNCERTAINTY CROSSING_BOUND REPAIR_AIM SETUP_MARGIN
 export TAP_DISTANCE SCAN_CHAINS SCAN_EXCLUDE SYNC_FIRST_STAGE BUMP_PITCH MESH_STRAPS MESH_WIDTH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 include tools/tools.mk
@@ -187,7 +211,7 @@ faults: $(BUILD)/final.odb
 REVISIONS = eco1 eco2 eco3
 
 # sign-off
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(TOP)$(if $(GRADE),-$(GRADE)).toml
 
 # sign-off's SRAM views, without the kit's internal power, shared by every build folder
 SRAM_VIEWS = build/sram_views

@@ -1,7 +1,15 @@
 # clocks
-create_clock -name clk -period 900.9 [get_ports clk]
+# the core period and its setup uncertainty (3% of it) follow the grade being built, 900.9 ps for the base
+# and 800 ps for the 1.25 GHz grade, and default to the base's.
+set core_period 900.9
+set core_setup_uncertainty 27.03
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+    set core_setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name fabric_clk -period 1250 [get_ports fabric_clk]
-set_clock_uncertainty -setup 27.03 [get_clocks clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 37.5 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk fabric_clk}]
 

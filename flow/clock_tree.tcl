@@ -38,7 +38,7 @@ unset_dont_use $::env(SLVT_CELLS)
 estimate_parasitics -placement
 
 report_checks -path_delay min -group_path_count 2000 -format end > [report_file cts_hold_unrepaired.txt]
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

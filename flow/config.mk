@@ -27,6 +27,7 @@ SCAN_TWINS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 # scan flops come in by the swap after the floorplan
 SYNTH_DONT_USE = $(DONT_USE) $(SLVT_CELLS) SDF*
 SYNTH_SDC = constraints/func.sdc
+SYNTH_EFFORT =
 SYNTH_KEEP_UNITS ?= axis_rx ingress_fifo credit_port dispatcher context_init engine layer_demux entry_queue
 
 # leaf clock gates
@@ -59,6 +60,11 @@ MESH_WIDTH = 2.0
 
 # placement
 PLACE_DENSITY = 0.60
+
+# repairs
+# the base's repairs aim at sign-off through the router's own margin factors, with no setup margin
+REPAIR_AIM = 1
+SETUP_MARGIN = 0
 
 # clock tree
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L

@@ -6,7 +6,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file [report_file congestion.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

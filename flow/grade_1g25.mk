@@ -1,0 +1,17 @@
+# 1.25 GHz grade
+# today's function, the base with the end-entry fix, at a core clock of 800 ps
+GRADE_REVISION = eco3
+GRADE_PERIOD_NS = 0.8
+CORE_PERIOD = 800
+CORE_SETUP_UNCERTAINTY = 24
+CROSSING_BOUND = 800
+
+# repairs
+# repairs time the layout as sign-off does, without the router's margin factors, and keep a guard band for
+# the difference between the two extractions (the flow reads about 6.5 ps below sign-off on the base)
+REPAIR_AIM = 0
+SETUP_MARGIN = 10
+
+# synthesis
+# at medium effort the estimate missed 800 ps by 20 ps on the engines' bin counters
+SYNTH_EFFORT = high
