@@ -28,14 +28,15 @@ $(BUILD)/equiv/pass: $(SYNTH_NETLIST) $(call stamps,tools/equiv.yaml)
 	touch $@
 
 # equivalence of the routed netlist with the RTL, in functional mode with the scan outputs left out
-$(BUILD)/equiv_final/pass: $(BUILD)/final.odb $(SYNTH_NETLIST) $(call stamps,tools/equiv_final.yaml tools/strip_ports.py)
+$(BUILD)/equiv_final/pass: $(BUILD)/final.odb $(SYNTH_NETLIST) $(call stamps,tools/equiv_final.yaml tools/strip_ports.py) $(H)/vars/equiv_final
 	rm -rf $(EQUIV_DIR)_final && mkdir -p $(EQUIV_DIR)_final/ref $(EQUIV_DIR)_final/net $(EQUIV_DIR)_final/lib
 	for library in $(SLOW_LIBS); do zcat -f $$library > $(EQUIV_DIR)_final/lib/$$(basename $$library .gz); done
 	gatesyn ref --top $(TOP) $(foreach library,$(SLOW_LIBS),--lib $(library)) -o $(EQUIV_DIR)_final/ref/ref.v \
 		--remove-port scan_out --findings $(EQUIV_DIR)_final/ref/findings.txt $(RTL_FILES)
 	python3 tools/strip_ports.py $(BUILD)/final.v $(EQUIV_DIR)_final/net/final.v scan_out
 	cp -r $(dir $(SYNTH_NETLIST))hints $(EQUIV_DIR)_final/net/hints
-	{ cat tools/equiv_final.yaml; echo "liberty_files: [$$(cd $(EQUIV_DIR)_final && ls lib/* | paste -sd, -)]"; } > $(EQUIV_DIR)_final/job.yaml
+	{ cat tools/equiv_final.yaml; echo "threads: $(THREADS)"; \
+		echo "liberty_files: [$$(cd $(EQUIV_DIR)_final && ls lib/* | paste -sd, -)]"; } > $(EQUIV_DIR)_final/job.yaml
 	cd $(EQUIV_DIR)_final && eqcheck --config job.yaml 2>&1 | tee equiv.log
 	mkdir -p $(@D) && touch $@
 
