@@ -67,6 +67,7 @@ $(eval $(call settings,stitch,SCAN_CHAINS SYNC_FIRST_STAGE))
 $(eval $(call settings,clock_tree,CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN DONT_USE FAST_LIBS))
 $(eval $(call settings,route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN))
 $(eval $(call settings,finish,FILL_CELLS))
+$(eval $(call settings,equiv_final,THREADS))
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SLVT_CELLS SCAN_TWINS TOP BUILD
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP
@@ -81,7 +82,7 @@ common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
 .PHONY: equiv-final views picture readme-picture model check-floorplan early ci signoff sram-views clean FORCE
-.PHONY: check-flow-gate function-eco3
+.PHONY: check-flow-gate function function-eco3 ci-base $(addprefix ci-,$(GRADES)) $(GRADES) $(addprefix views-,$(GRADES))
 .PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
@@ -225,44 +226,78 @@ STEP = checks/step.sh $(BUILD)/$@/steps
 early: $(BUILD)/placed.odb sram-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
 
-ci: sram-views
-	rm -rf $(BUILD)/ci
-	$(STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
-		--out $(BUILD)/signoff_function
-	$(STEP) function-eco3 $(MAKE) function-eco3
-	$(STEP) model-compare python3 model/generate.py --compare
-	for revision in $(REVISIONS); do $(STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
-	$(STEP) flow $(MAKE) final
-	$(STEP) equiv-final $(MAKE) equiv-final
-	$(STEP) early $(MAKE) early
-	$(STEP) floorplan $(MAKE) check-floorplan
-	$(STEP) flow-gate $(MAKE) flow-gate
-	$(STEP) clock-insertion $(MAKE) check-clock-insertion
-	$(STEP) slvt-share $(MAKE) check-slvt-share
-	for check in $(subst _,-,$(CI_CHECKS)); do $(STEP) $$check $(MAKE) check-$$check; done
-	checks/step.sh --tally $(BUILD)/ci/steps
+# CI runs the base's chain and each grade's chain side by side, each at the thread count of its layout, in
+# one tally. eco3 and the grades share their RTL, so coverage and mutants run on the grades alone.
+CI_STEP = checks/step.sh build/$(TOP)/ci/steps
 
-# the function checks of the revision for today's streams, on its patched sources
+ci: sram-views
+	rm -rf build/$(TOP)/ci
+	$(MAKE) -j 2 ci-base $(addprefix ci-,$(GRADES))
+	checks/step.sh --tally build/$(TOP)/ci/steps
+
+ci-base:
+	$(CI_STEP) function $(MAKE) function
+	$(CI_STEP) function-eco3 $(MAKE) function-eco3
+	$(CI_STEP) model-compare python3 model/generate.py --compare
+	for revision in $(REVISIONS); do $(CI_STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
+	$(CI_STEP) flow $(MAKE) final
+	$(CI_STEP) equiv-final $(MAKE) equiv-final
+	$(CI_STEP) early $(MAKE) early
+	$(CI_STEP) floorplan $(MAKE) check-floorplan
+	$(CI_STEP) flow-gate $(MAKE) flow-gate
+	$(CI_STEP) clock-insertion $(MAKE) check-clock-insertion
+	$(CI_STEP) slvt-share $(MAKE) check-slvt-share
+	for check in $(subst _,-,$(CI_CHECKS)); do $(CI_STEP) $$check $(MAKE) check-$$check; done
+
+$(addprefix ci-,$(GRADES)): ci-%:
+	$(CI_STEP) function-$* $(MAKE) GRADE=$* function FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+	$(CI_STEP) flow-$* $(MAKE) GRADE=$* final
+	$(CI_STEP) equiv-final-$* $(MAKE) GRADE=$* equiv-final
+	$(CI_STEP) early-$* $(MAKE) GRADE=$* early
+	for check in floorplan flow-gate clock-insertion slvt-share $(subst _,-,$(CI_CHECKS)); do \
+		$(CI_STEP) $$check-$* $(MAKE) GRADE=$* check-$$check; \
+	done
+
+# sign-off's function checks of one design
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+function: sram-views
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_function
+
+# the function checks of the revision for today's streams, on its patched sources. Its RTL is the grades',
+# whose function checks carry coverage and mutants.
 function-eco3: sram-views $(BUILD)-eco3/src/design.json
-	signoff run signoff/$(TOP)-eco3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/$(TOP)-eco3.toml --only lock,design,bench -j $(THREADS) \
 		--out $(BUILD)/signoff_function_eco3
 
-# a clean build of the base and of each revision to GDS, sign-off of all four designs and every own check on
-# each, in one tally. The base is built alone. Then one sign-off runs at a time, in the order of DESIGNS, while
-# the revisions are laid out one after the other and the views and own checks run in two chains beside it. The
-# README's release section gives each step's threads, peak memory and time, which keep the steps that can run
-# at once under 38 GB and 15 cores. Thread counts are fixed, since a run repeats exactly only at a fixed count.
-# The machine's available memory and free disk are logged once a minute in resources.tsv.
+# a grade from its sources to GDS, and its hand-off views
+$(GRADES):
+	$(MAKE) GRADE=$@ gds
+$(addprefix views-,$(GRADES)): views-%:
+	$(MAKE) GRADE=$* views
+
+# a clean build of the base, the grades and each revision to GDS, sign-off of every design and every own check
+# on each, in one tally. The base is built alone. Then one sign-off runs at a time, in the order of DESIGNS,
+# while the grades and the revisions are laid out one after the other and the views and own checks run in two
+# chains beside it. The README's release section gives each step's threads, peak memory and time, which keep
+# the steps that can run at once under 38 GB and 15 cores. Thread counts are fixed, since a run repeats exactly
+# only at a fixed count. The machine's available memory and free disk are logged once a minute in
+# resources.tsv.
 SIGNOFF_STEP = checks/step.sh $(BUILD)/signoff/steps
-DESIGNS = $(TOP) $(addprefix $(TOP)-,$(REVISIONS))
+DESIGNS = $(TOP) $(addprefix $(TOP)-,$(GRADES) $(REVISIONS))
 CHECKS = flow-gate floorplan clock-insertion slvt-share $(subst _,-,$(OWN_CHECKS))
 SIGNOFF_THREADS = 8
 CHECK_THREADS = 2
 ECO_THREADS = 4
-revision_of = $(patsubst $(TOP)-%,%,$(filter $(TOP)-%,$(1)))
+design_of = $(patsubst $(TOP)-%,%,$(filter $(TOP)-%,$(1)))
+design_vars = $(if $(filter $(call design_of,$(1)),$(GRADES)),GRADE,REV)=$(call design_of,$(1))
+
+# the routed proofs of the grades and of the revisions with a hand edit, each against its own RTL. The base's
+# runs in CI, and sign-off proves eco2's routed netlist equal to the synthesis of its patched RTL.
+ROUTED_PROOFS = $(GRADES) eco1 eco3
+routed_proof = $(if $(filter $(call design_of,$(1)),$(ROUTED_PROOFS)),equiv-final)
 
 signoff: sram-views
-	rm -rf $(BUILD) $(addprefix $(BUILD)-,$(REVISIONS)) build/signoff
+	rm -rf $(BUILD) $(addprefix $(BUILD)-,$(GRADES) $(REVISIONS)) build/signoff
 	python3 scripts/resources.py --log $(BUILD)/signoff/resources.tsv --disk build/ -- $(MAKE) signoff-schedule
 	checks/step.sh --tally $(BUILD)/signoff/steps
 
@@ -271,32 +306,38 @@ signoff-schedule:
 	$(MAKE) -j 3 signoff-run-$(TOP)-eco3 signoff-checks-$(TOP)-eco2 signoff-checks-$(TOP)-eco3
 
 # the order of the steps: one sign-off at a time, one layout at a time, and each check chain waits for its
-# revision's layout. The second chain (eco1, then eco3) starts once every revision is laid out, so that no
-# more than three steps run at once.
+# design's layout. The first chain runs the base, the grade and eco2. The second (eco1, then eco3) starts once
+# every design is laid out, so that no more than three steps run at once.
+signoff-layout-eco1: signoff-layout-1g25
 signoff-layout-eco2: signoff-layout-eco1
 signoff-layout-eco3: signoff-layout-eco2
-signoff-run-$(TOP)-eco1: signoff-run-$(TOP) signoff-layout-eco1
+signoff-run-$(TOP)-1g25: signoff-run-$(TOP) signoff-layout-1g25
+signoff-run-$(TOP)-eco1: signoff-run-$(TOP)-1g25 signoff-layout-eco1
 signoff-run-$(TOP)-eco2: signoff-run-$(TOP)-eco1 signoff-layout-eco2
 signoff-run-$(TOP)-eco3: signoff-run-$(TOP)-eco2 signoff-layout-eco3
+signoff-checks-$(TOP)-1g25: signoff-checks-$(TOP) signoff-layout-1g25
 signoff-checks-$(TOP)-eco1: signoff-layout-eco3
-signoff-checks-$(TOP)-eco2: signoff-checks-$(TOP) signoff-layout-eco2
+signoff-checks-$(TOP)-eco2: signoff-checks-$(TOP)-1g25 signoff-layout-eco2
 signoff-checks-$(TOP)-eco3: signoff-checks-$(TOP)-eco1 signoff-layout-eco3
 
-# a revision is laid out at the thread count of its recorded runs
+# a grade or a revision is laid out at the thread count of its recorded runs
 signoff-layout-%:
 	$(SIGNOFF_STEP) gds-$* $(MAKE) $* THREADS=$(ECO_THREADS)
 
 signoff-run-%:
 	$(SIGNOFF_STEP) signoff-$* signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
 
-# the hand-off views come first, then the checks
+# the hand-off views come first, then the checks. The routed proof reads the design's final database and
+# synthesized netlist as they stand.
 signoff-checks-%:
-	$(SIGNOFF_STEP) views$(if $(call revision_of,$*),-$(call revision_of,$*)) \
-		$(MAKE) views$(if $(call revision_of,$*),-$(call revision_of,$*)) THREADS=$(CHECK_THREADS)
+	$(SIGNOFF_STEP) views$(if $(call design_of,$*),-$(call design_of,$*)) \
+		$(MAKE) views$(if $(call design_of,$*),-$(call design_of,$*)) THREADS=$(CHECK_THREADS)
 	for check in $(CHECKS); do \
-		$(SIGNOFF_STEP) $$check$(if $(call revision_of,$*),-$(call revision_of,$*)) \
-			$(MAKE) REV=$(call revision_of,$*) THREADS=$(CHECK_THREADS) check-$$check; \
+		$(SIGNOFF_STEP) $$check$(if $(call design_of,$*),-$(call design_of,$*)) \
+			$(MAKE) $(call design_vars,$*) THREADS=$(CHECK_THREADS) check-$$check; \
 	done
+	$(if $(call routed_proof,$*),$(SIGNOFF_STEP) equiv-final-$(call design_of,$*) $(MAKE) $(call design_vars,$*) \
+		THREADS=$(CHECK_THREADS) -o build/$*/final.odb -o build/$*/synth/synth.v build/$*/equiv_final/pass)
 
 clean:
 	rm -rf $(BUILD)

@@ -12,9 +12,14 @@ for name in json.load(open(sys.argv[2]))["files"]:
     print(name)
 ' "$rtl_dir" "${DESIGN_JSON:-design.json}")
 
+period=$(python3 -c '
+import json, sys
+print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))
+' "${DESIGN_JSON:-design.json}")
+
 log=${LOG:-build/four_state.log}
 mkdir -p "$(dirname "$log")"
-if tools/simulate.sh four_state_tb "${sources[@]}" checks/four_state_tb.sv > "$log" 2>&1 && grep -q "FOUR STATE PASS" "$log"; then
+if tools/simulate.sh four_state_tb "${sources[@]}" checks/four_state_tb.sv "+period_ns=$period" > "$log" 2>&1 && grep -q "FOUR STATE PASS" "$log"; then
   grep RESULT "$log"
   echo "four_state: pass"
 else

@@ -1,9 +1,10 @@
 module four_state_tb;
 
-  localparam real CORE_PERIOD_NS = 0.9009;
   localparam real FABRIC_PERIOD_NS = 1.25;
   localparam real SETTLE_NS = 15.0;
   localparam real RUN_NS = 600.0;
+
+  real core_period_ns = 0.9009;
 
   logic clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -50,7 +51,11 @@ module four_state_tb;
     .scan_out         (scan_out)
   );
 
-  always #(CORE_PERIOD_NS / 2.0) clk = ~clk;
+  // the design's core clock, which a grade gives as a plusarg
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #0.37;

@@ -15,3 +15,8 @@ SETUP_MARGIN = 10
 # synthesis
 # at medium effort the estimate missed 800 ps by 20 ps on the engines' bin counters
 SYNTH_EFFORT = high
+
+# threads
+# the grade is laid out at four threads, beside a sign-off in the release schedule, and a layout repeats
+# exactly only at a fixed count
+THREADS = 4
