@@ -1,7 +1,6 @@
 include = ["signoff/dingle_ed-1g25.limits.toml", "signoff/dingle_ed.common.toml"]
 name = "dingle_ed-1g25"
 design = "build/dingle_ed-1g25/src/design.json"
-patience = 3
 
 [files]
 synth = "build/dingle_ed-1g25/synth/synth.v"

@@ -1,4 +1,4 @@
-include = ["signoff/dingle_ed.limits.toml", "signoff/dingle_ed.common.toml"]
+include = ["signoff/dingle_ed.limits.toml", "signoff/dingle_ed.common.toml", "signoff/dingle_ed.modes.toml"]
 name = "dingle_ed-eco1"
 design = "build/dingle_ed-eco1/src/design.json"
 
