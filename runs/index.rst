@@ -260,6 +260,15 @@ records hold the cause, the fix and the report lines.
      - as in runs 10, 24 and 18
      - 0
      - 12,237, 12,276, 12,244, 12,238 cells
+   * - :doc:`26_grade_base_timing`
+     - ``54320cd``
+     - timing of release 1.2's routed base at the 1.25 GHz grade's 800 ps, no layout run; sign-off's slack check FAIL
+     - -13.9 flow, -13.2 sign-off
+     - -0.046 flow, -0.057 sign-off
+     - +7.9 (FF)
+     - as in run 25
+     - 0
+     - 12,237 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
 eco2 and run 24 for eco1 and eco3, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
