@@ -20,3 +20,8 @@ SYNTH_EFFORT = high
 # the grade is laid out at four threads, beside a sign-off in the release schedule, and a layout repeats
 # exactly only at a fixed count
 THREADS = 4
+
+# hold
+# the flow's hold repair reads both corners in one session and came out 1.6 ps above sign-off's reading of a
+# scan input at SS, so the grade keeps 6 ps in hand after the clock tree and 3 ps after routing
+HOLD_MARGIN = 6
