@@ -59,7 +59,7 @@ $(H)/vars/$(1): FORCE
 	@echo '$(foreach name,$(2) $(GRADE_VARS),$(name)=$($(name)))' | cmp -s - $$@ || echo '$(foreach name,$(2) $(GRADE_VARS),$(name)=$($(name)))' > $$@
 endef
 $(eval $(call settings,synth,TOP SLOW_LIBS SYNTH_DONT_USE SYNTH_SDC SYNTH_EFFORT SYNTH_KEEP_UNITS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCLUDE))
-$(eval $(call settings,floorplan,TOP DONT_USE SLVT_CELLS CELL_LEFS MACRO_LEFS SLOW_LIBS CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP TAP_DISTANCE SCAN_TWINS))
+$(eval $(call settings,floorplan,TOP DONT_USE SLVT_CELLS CELL_LEFS MACRO_LEFS SLOW_LIBS CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP TAP_DISTANCE SCAN_TWINS PIN_SOURCE))
 $(eval $(call settings,scan,SCAN_TWINS SCAN_EXCLUDE))
 $(eval $(call settings,grid,BUMP_PITCH MESH_STRAPS MESH_WIDTH))
 $(eval $(call settings,place,PLACE_DENSITY DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
@@ -72,7 +72,7 @@ $(eval $(call settings,equiv_final,THREADS))
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SLVT_CELLS SCAN_TWINS TOP BUILD
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO PIN_CHANNEL QUEUE_CHANNEL WEST_STRIP EAST_STRIP
 export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
-export CORE_PERIOD CORE_SETUP_UNCERTAINTY CROSSING_BOUND REPAIR_AIM SETUP_MARGIN
+export CORE_PERIOD CORE_SETUP_UNCERTAINTY CROSSING_BOUND REPAIR_AIM SETUP_MARGIN PIN_SOURCE
 export TAP_DISTANCE SCAN_CHAINS SCAN_EXCLUDE SYNC_FIRST_STAGE BUMP_PITCH MESH_STRAPS MESH_WIDTH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 include tools/tools.mk
@@ -82,7 +82,7 @@ common = flow/common.tcl $(SDC_FILES)
 
 .PHONY: all synth equiv floorplan scan grid global_place stitch place clock_tree global_route detail_route final gds
 .PHONY: equiv-final views picture readme-picture model check-floorplan early ci signoff sram-views clean FORCE
-.PHONY: check-flow-gate function function-eco3 ci-base $(addprefix ci-,$(GRADES)) $(GRADES) $(addprefix views-,$(GRADES))
+.PHONY: check-flow-gate function function-eco3 ci-base ci-base-flow $(addprefix ci-,$(GRADES)) $(addprefix ci-function-,$(GRADES)) $(GRADES) $(addprefix views-,$(GRADES))
 .PHONY: flow-gate check-clock-insertion check-slvt-share check-four-state check-scan-shift check-idle-power faults
 all: views picture
 
@@ -107,7 +107,7 @@ picture: $(BUILD)/placed.png
 # a revision's databases come only from its late change (flow/eco.mk), so with REV set no stage below
 # can rebuild them in the revision's folder
 ifndef REV
-$(BUILD)/floorplan.odb: $(call stamps,flow/floorplan.tcl $(common) $(SYNTH_NETLIST)) $(H)/vars/floorplan
+$(BUILD)/floorplan.odb: $(call stamps,flow/floorplan.tcl $(common) $(SYNTH_NETLIST) $(PIN_SOURCE)) $(H)/vars/floorplan
 	$(call layout,floorplan)
 
 $(BUILD)/scan.odb: $(call stamps,flow/scan_swap.tcl $(common) $(BUILD)/floorplan.odb) $(H)/vars/scan
@@ -227,7 +227,8 @@ early: $(BUILD)/placed.odb sram-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # CI runs the base's chain and each grade's chain side by side, each at the thread count of its layout, in
-# one tally. eco3 and the grades share their RTL, so coverage and mutants run on the grades alone.
+# one tally. eco3 and the grades share their RTL, so coverage and mutants run on the grades alone. A grade
+# takes its pins from the base's routed layout, so its flow waits for the base's.
 CI_STEP = checks/step.sh build/$(TOP)/ci/steps
 
 ci: sram-views
@@ -235,12 +236,14 @@ ci: sram-views
 	$(MAKE) -j 2 ci-base $(addprefix ci-,$(GRADES))
 	checks/step.sh --tally build/$(TOP)/ci/steps
 
-ci-base:
+ci-base-flow:
 	$(CI_STEP) function $(MAKE) function
 	$(CI_STEP) function-eco3 $(MAKE) function-eco3
 	$(CI_STEP) model-compare python3 model/generate.py --compare
 	for revision in $(REVISIONS); do $(CI_STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
 	$(CI_STEP) flow $(MAKE) final
+
+ci-base: ci-base-flow
 	$(CI_STEP) equiv-final $(MAKE) equiv-final
 	$(CI_STEP) early $(MAKE) early
 	$(CI_STEP) floorplan $(MAKE) check-floorplan
@@ -249,8 +252,10 @@ ci-base:
 	$(CI_STEP) slvt-share $(MAKE) check-slvt-share
 	for check in $(subst _,-,$(CI_CHECKS)); do $(CI_STEP) $$check $(MAKE) check-$$check; done
 
-$(addprefix ci-,$(GRADES)): ci-%:
+$(addprefix ci-function-,$(GRADES)): ci-function-%:
 	$(CI_STEP) function-$* $(MAKE) GRADE=$* function FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+
+$(addprefix ci-,$(GRADES)): ci-%: ci-function-% ci-base-flow
 	$(CI_STEP) flow-$* $(MAKE) GRADE=$* final
 	$(CI_STEP) equiv-final-$* $(MAKE) GRADE=$* equiv-final
 	$(CI_STEP) early-$* $(MAKE) GRADE=$* early

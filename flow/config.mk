@@ -47,6 +47,8 @@ QUEUE_CHANNEL = 20
 WEST_STRIP = 24
 EAST_STRIP = 54
 TAP_DISTANCE = 25
+# a layout whose signal pins the floorplan takes over, for a design that drops into its place
+PIN_SOURCE =
 
 # scan
 SCAN_CHAINS = 16

@@ -213,6 +213,61 @@ set_io_pin_constraint -pin_names [get_ports $west_scan] -region bottom:$left-$ti
 set_io_pin_constraint -pin_names [get_ports $east_scan] -region bottom:$east_strip-$right
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
 
+# pins of the base
+# a speed grade takes the base's place in the SoC, so every signal pin goes where the base's routed layout has
+# it. place_pins follows the netlist, which a grade does not share with the base.
+if {$::env(PIN_SOURCE) ne ""} {
+    set source [open $::env(PIN_SOURCE)]
+    set def_units 0
+    set pins [dict create]
+    set name ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+            continue
+        }
+        if {[regexp {^\s*- (\S+) \+ NET .*\+ USE SIGNAL} $line -> found]} {
+            set name $found
+        } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            dict set pins $name box [list $layer $x1 $y1 $x2 $y2]
+        } elseif {$name ne "" && [regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) N} $line -> status x y]} {
+            dict set pins $name place [list $status $x $y]
+            set name ""
+        } elseif {[string match "END PINS*" $line]} {
+            break
+        }
+    }
+    close $source
+    if {!$def_units} {
+        error "$::env(PIN_SOURCE) gives no distance units"
+    }
+
+    set scale [expr {$dbu / double($def_units)}]
+    set moved 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$port getName]
+        if {![dict exists $pins $name box] || ![dict exists $pins $name place]} {
+            error "port $name has no pin in $::env(PIN_SOURCE)"
+        }
+        lassign [dict get $pins $name box] layer x1 y1 x2 y2
+        lassign [dict get $pins $name place] status x y
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [[$db getTech] findLayer $layer] [expr {round(($x + $x1) * $scale)}] \
+            [expr {round(($y + $y1) * $scale)}] [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+        incr moved
+    }
+    if {$moved != [dict size $pins]} {
+        error "$moved ports against [dict size $pins] signal pins in $::env(PIN_SOURCE)"
+    }
+    puts "pins: $moved taken from $::env(PIN_SOURCE)"
+}
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo

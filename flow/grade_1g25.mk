@@ -25,3 +25,8 @@ THREADS = 4
 # the flow's hold repair reads both corners in one session and came out 1.6 ps above sign-off's reading of a
 # scan input at SS, so the grade keeps 6 ps in hand after the clock tree and 3 ps after routing
 HOLD_MARGIN = 6
+
+# floorplan
+# place_pins follows the netlist, so the grade takes every signal pin of the base's routed layout, whose place
+# in the SoC it takes
+PIN_SOURCE = build/dingle_ed/final.def
