@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone. Each finding below was shown with a
 concrete failing case, and each fix is now part of the specification. Rows 1 to 14 come from that review and
 rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a late change after the RTL
-freeze, and is fixed by the late change ``eco3``.
+freeze, and is fixed by the late change ``eco3``. The speed grade has a table of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +165,88 @@ freeze, and is fixed by the late change ``eco3``.
        because its RTL is frozen. A consumer sees it only after a fabric reset.
      - end_reset after reset_fabric on every engine, which eco1, eco2 and eco3 pass and the base fails as a
        listed miss; eco3 and eco1 sign-off; eco2 error_reset
+
+Speed grade 1.25 GHz
+--------------------
+
+The plan's section Speed grade 1.25 GHz and the grade's limits were read once more before the grade was
+built, in the same way. Rows S1 to S5 come from that reading and are fixed in the plan or the limits. Rows S6
+to S9 were found while the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Routing gated on a placed WNS within 40 ps would never open. The base placed at -82 ps at 900.9 ps and
+       closed only after the clock tree's repair, and at 800 ps its placement reads about -180 ps.
+     - high
+     - 40 ps stays the placement aim, reported each run and listed if three attempts miss it. Routing is gated
+       on the flow's timing after the clock tree's repair, calibrated against sign-off, within about 10 ps of
+       met.
+     - runs 27 and 28, with flow-against-sign-off tables per stage (run 27 placed at -4.77 ps and met after
+       the clock tree)
+   * - S2
+     - The throughput goal read the constrained period, so a grade that missed timing would still show
+       4.18 Gbin/s.
+     - medium
+     - The goal divides by the period less any negative setup slack.
+     - sign-off goal ``throughput_gbin_s``
+   * - S3
+     - The flow's gap to sign-off was taken for a parasitic mismatch. With the router's margin factors the
+       flow read the base's ends within 300 ps of failing 85 ps below sign-off at the median, and without them
+       6.5 ps. Repairs at 800 ps with the factors would spend SLVT cells, leakage and area on paths that pass.
+     - medium
+     - Repairs run with the margin factors off (``REPAIR_AIM = 0``) and a setup guard band of 10 ps
+       (``SETUP_MARGIN``).
+     - run 26 (the base at 800 ps, 6.5 ps at the median of the worst 2,000 ends), the tables of runs 27
+       and 28 (run 27 routed, 8.5 ps at the median of the worst 200)
+   * - S4
+     - The outline is fixed, so synthesis at 800 ps has about 8% more cell area before the starting
+       utilization leaves 0.56 plus or minus 0.02.
+     - medium
+     - An area budget of 11,655 um2 of cells with scan twins, and cell area and utilization recorded at each
+       synthesis.
+     - floorplan check on the grade (run 27, 0.556)
+   * - S5
+     - CI at 1,296 s plus the grade's function checks left no time for the grade's flow, so its floorplan,
+       routing and flow gate would go unchecked on landings.
+     - medium
+     - Coverage and mutants of eco3's RTL run on the grade alone, and eco3 keeps lock, design and bench. The
+       grade's chain runs beside the base's with its function checks, flow to the final report, routed proof,
+       early sign-off, floorplan check, flow gate, clock insertion, SLVT share, four-state and scan shift
+       checks.
+     - the two CI chains as built. Their run time has not been measured.
+   * - S6
+     - ``CORE_PERIOD``, unset for the base, was exported empty, and the constraints created ``clk`` with an
+       empty period. The base then synthesized without a clock (70,870 cells against 71,486). Found by
+       comparing the base's netlist byte for byte.
+     - high
+     - The constraints take a variable only when it is set and not empty, and otherwise the base's value.
+     - the base's synthesized netlist and its routed ``final.def`` and ``final.v``, rebuilt byte-identical
+       to release 1.2
+   * - S7
+     - The flow's hold repairs and final report load the slow and fast corners in one session, and sign-off
+       times each alone. On run 27 the flow read +0.30 ps on ``scan_in[11]`` into the first flop of chain 11,
+       and sign-off -1.3 ps at SS and -0.6 ps at FF.
+     - medium
+     - A hold margin of 6 ps after the clock tree and 3 ps after routing (``HOLD_MARGIN = 6``).
+     - run 28 (final flow report +8.86 ps hold)
+   * - S8
+     - With the router's margin factors the hold repairs put five hold buffers (143 ps) on ``bg_q_ready``.
+       At 800 ps that input is the base's only failing path, -13.2 ps at sign-off (run 26).
+     - medium
+     - The grade's repairs run without the factors (``REPAIR_AIM = 0``). The base is frozen and keeps its
+       buffers.
+     - run 26 (measured), run 27 (sign-off setup +41.0 ps)
+   * - S9
+     - An effort named for synthesis gives another netlist than naming none, even when the name is the
+       default's, so the base could not take the grade's effort setting and keep its frozen netlist.
+     - medium
+     - The base names no effort (``SYNTH_EFFORT`` empty), and the grade names high effort.
+     - the base's rebuild, byte-identical to release 1.2

@@ -168,6 +168,22 @@ Each revision was built from the routed base by its script and signed off with t
 figures and the state of each are in the README and in ``runs/``. Each late change stays within 300 cells
 added or resized and 1,000 moved.
 
+Speed grade
+-----------
+
+The speed grade ``dingle_ed-1g25`` carries the function of eco3 with ``clk`` at 1.25 GHz. It has the base's
+die and core outline, pin positions and order, M8 and M9 grid and feed points, so it replaces the base in the
+SoC floorplan without a change. The fabric side, the scan shift and the port delays in ns are the base's. On
+the workload its four engines decode 4 x 1.25 / 1.196 = 4.18 Gbin/s against the base's 3.7 Gbin/s, so a SoC
+that must reach the 4 Gbin/s peak of multi-channel search playback needs the grade.
+
+Its synthesis, placement, clock tree and routing are its own, and so are its netlist, Liberty views,
+parasitics and clock insertion delay. The SoC's ``clk`` tree must therefore be balanced against the grade's
+Liberty views and not the base's. ``make views-1g25`` writes its views in ``build/dingle_ed-1g25/views``, with
+the contents listed in `Hand-off views`_. Its IR reports assume 1.7 mW for each 256x32 and 256x64 SRAM on
+``clk``, 3.4 mW for each 256x128 bank and 1.5 mW for the ingress FIFO on ``fabric_clk``. The grade's sign-off
+state is given in the README.
+
 What was not checked
 --------------------
 

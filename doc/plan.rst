@@ -624,15 +624,200 @@ ceiling, so the check bounds the size and the plan's 80,000 is the target that `
      - 5.18
 
 Throughput follows the engine count. Below six engines the block no longer covers the 4 Gbin/s peak. At four
-engines and the measured 1.196 cycles per bin it decodes 4 x 1.11 / 1.196 = 3.7 Gbin/s. The
+engines and the measured 1.196 cycles per bin it decodes 4 x 1.11 / 1.196 = 3.7 Gbin/s, and the speed grade
+(`Speed grade 1.25 GHz`_) covers the peak. The
 engine field of a header has 3 bits, so seven engines remain addressable, and their credited data
 (7 x 2 x 5 = 70 words) still fits the FIFO.
+
+Speed grade 1.25 GHz
+--------------------
+
+The speed grade ``dingle_ed-1g25`` is today's function, the base RTL with the end-entry change of eco3,
+implemented flat at a core clock of 1.25 GHz (800 ps). It keeps the base's die and core outline, its pin
+positions and order, and its M8 and M9 grid with the same feed points, so it takes the base's place in the
+SoC without a change to the floorplan. ``ENGINES`` is 4, with the same 16 scan chains and root clock gates.
+The fabric clock (800 MHz) and the scan shift (100 MHz) do not change. The macro placement and the floorplan
+script are the base's, and the floorplan takes every signal pin from the base's routed layout, because the pin
+placer follows the netlist. Synthesis, placement, clock tree and routing are the grade's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dingle_ed``
+     - ``dingle_ed-1g25``
+   * - Function
+     - base RTL
+     - base RTL with the change of eco3
+   * - ``clk``
+     - 1.11 GHz (900.9 ps)
+     - 1.25 GHz (800 ps)
+   * - Setup uncertainty of ``clk`` (3%)
+     - 27.03 ps
+     - 24 ps
+   * - Bound of every crossing
+     - 0.9 ns
+     - 0.8 ns
+   * - Throughput on the workload (1.196 cycles per bin)
+     - 4 x 1.11 / 1.196 = 3.7 Gbin/s
+     - 4 x 1.25 / 1.196 = 4.18 Gbin/s
+   * - Synthesis
+     - default effort
+     - high effort
+   * - Repairs
+     - aim at sign-off through the router's margin factors
+     - timed as sign-off times, with a 10 ps setup guard band and a 6 ps hold margin
+
+The grade covers the 4 Gbin/s peak, which four engines at 1.11 GHz miss.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The budget is derived as the base's, at the grade's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 800
+   * - Setup uncertainty (3%)
+     - -24
+   * - Setup of the scan flop
+     - -24
+   * - Remainder, divided by 1.05 for the late derate
+     - 716.2
+   * - Clock-to-output of the scan flop
+     - -73
+   * - Logic
+     - 643
+
+That is about 18 levels of LVT logic at 35 ps, one level fewer than the base's recurrence was built for.
+The grade is therefore synthesized at the 800 ps target and at high effort, and its repairs may use SLVT cells
+within the 25% limit. At the default effort the estimate of synthesis missed 800 ps by 20 ps on the engines'
+``bin_count`` increment, and at high effort by 7 ps, with fewer cells (:doc:`../runs/27_grade_first_layout`).
+
+Area budget
+~~~~~~~~~~~
+
+The outline is the base's, so the cell area may grow only until the starting utilization leaves the band
+of 0.56 plus or minus 0.02. With the macros at 13,001.5 um2 in a core of 230.526 x 184.410 um (42,511 um2),
+the cells with their scan twins may take 0.58 x 42,511 - 13,001.5 = 11,655 um2, 8.2% more than the base's
+10,776.0 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Synthesized area (um2)
+     - Cell area with scan twins (um2)
+     - Starting utilization
+   * - base, 900.9 ps
+     - 71,486
+     - 22,480.4
+     - 10,776.0
+     - 0.559
+   * - grade, 800 ps, high effort
+     - 69,137
+     - 22,332.5
+     - 10,628.2
+     - 0.556
+
+The figures are those of synthesis in :doc:`../runs/27_grade_first_layout`. Synthesis at the target stayed
+below the base's cell area, and the extra room of the budget was not used.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAM powers assumed for the IR drop are the base's, scaled from 1.11 to 1.25 GHz for the macros on
+``clk`` and rounded up. The ingress FIFO stays at 1.5 mW, because it runs on ``fabric_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Clock
+     - Assumed power (mW)
+     - Total (mW)
+   * - fakeram7_256x32
+     - 8
+     - ``clk``
+     - 1.7
+     - 13.6
+   * - fakeram_256x64
+     - 6
+     - ``clk``
+     - 1.7
+     - 10.2
+   * - fakeram7_128x64
+     - 1
+     - ``fabric_clk``
+     - 1.5
+     - 1.5
+   * - fakeram_256x128
+     - 4
+     - ``clk``
+     - 3.4
+     - 13.6
+   * - Total
+     - 19
+     -
+     -
+     - 38.9
+
+The limit of 2% per rail and the feed points are the base's.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Every crossing and both reset ports are bounded by ``set_max_delay`` of 0.8 ns, one core period, so the bits
+of a Gray pointer still arrive within one cycle of the faster clock. Both grades read the same constraints,
+which take the core period, its setup uncertainty and this bound from ``CORE_PERIOD``,
+``CORE_SETUP_UNCERTAINTY`` and ``CROSSING_BOUND`` (in ps) and use the base's 900.9, 27.03 and 900 when a
+variable is unset or empty.
+
+Repairs
+~~~~~~~
+
+The grade's repairs time the layout without the router's margin factors (``REPAIR_AIM = 0``) and keep a
+guard band of their own, 10 ps for setup (``SETUP_MARGIN``) and a hold margin of 6 ps after the clock tree
+and 3 ps after routing (``HOLD_MARGIN = 6``).
+
+The setup guard band covers the difference between the flow's extraction and sign-off's. Timed at 800 ps
+with the factors off, the routed base read its worst 2,000 endpoints 6.5 ps below sign-off at the median
+(:doc:`../runs/26_grade_base_timing`). With the factors the hold repairs had also put five hold buffers
+(143 ps) on ``bg_q_ready``, whose hold at FF they read as +16.0 ps against +37.3 ps without them. That input is
+the only path of the base that fails at 800 ps (-13.2 ps at sign-off).
+
+The hold margin covers the way the flow reads hold. Its repairs load the slow and fast corners in one
+session, while sign-off times each corner alone. On the grade's first layout the flow read +0.30 ps on
+``scan_in[11]`` into the first flop of chain 11, where sign-off read -1.3 ps at SS and -0.6 ps at FF
+(:doc:`../runs/27_grade_first_layout`).
+
+Placement is aimed within 40 ps of met (5% of the period), with scan flops, clock gates, OCV and uncertainty
+in. Routing starts once the flow's timing after the clock tree's repair is within about 10 ps of met, since
+the flow reads the placed and clock-tree stages well below sign-off.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is signed off as ``dingle_ed-1g25``, with its own configuration and limits. The limits are the
+base's at an 800 ps core clock, with the crossing bound and SRAM powers above and a throughput goal of at
+least 4 Gbin/s. The goal divides by the period less any negative setup slack, so a grade that misses timing
+does not show 4.18 Gbin/s. Each mode passes the grade's core period, uncertainty and bound to the shared
+constraints as variables. A ``[frozen]`` table starts from the base's routed DEF and keeps its ports, pins,
+pin order and outline and its M8 and M9 shapes. The clock tree is the grade's own and is not frozen. The
+project's own checks run on the grade as on the base, and the four-state simulation runs at the grade's core
+clock.
 
 Sign-off and own checks
 -----------------------
 
-The sign-off command runs on ``dingle_ed`` in both modes and for each revision. The project's own scripts
-measure what it does not.
+The sign-off command runs on ``dingle_ed`` in both modes, on the speed grade ``dingle_ed-1g25`` and on each
+revision. The project's own scripts measure what it does not.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ REPAIR_AIM = 0
 SETUP_MARGIN = 10
 
 # synthesis
-# at medium effort the estimate missed 800 ps by 20 ps on the engines' bin counters
+# at the default effort the estimate missed 800 ps by 20 ps on the engines' bin counters
 SYNTH_EFFORT = high
 
 # threads
