@@ -15,6 +15,23 @@ dingle_ed,setup_slack_ns,0.084719
 dingle_ed,synth_cells,71467
 dingle_ed,timed_endpoints,59472
 dingle_ed,wire_length_um,516955
+dingle_ed-1g25,bench_cycles_per_bin,1.2
+dingle_ed-1g25,bench_idle_end_ns,5429
+dingle_ed-1g25,bench_idle_start_ns,3028
+dingle_ed-1g25,cell_area_um2,11296
+dingle_ed-1g25,core_area_um2,42511.3
+dingle_ed-1g25,die_area_um2,44281.7
+dingle_ed-1g25,excepted_endpoints,3632
+dingle_ed-1g25,exceptions,10
+dingle_ed-1g25,hold_slack_ns,0.008507
+dingle_ed-1g25,max_delays_ns,0.8
+dingle_ed-1g25,period_ns,0.8
+dingle_ed-1g25,power_mw,67.5425
+dingle_ed-1g25,setup_slack_ns,0.043869
+dingle_ed-1g25,synth_cells,69118
+dingle_ed-1g25,throughput_gbin_s,4.16667
+dingle_ed-1g25,timed_endpoints,59472
+dingle_ed-1g25,wire_length_um,506961
 dingle_ed-eco1,bench_cycles_per_bin,1.196
 dingle_ed-eco1,bench_idle_end_ns,5731
 dingle_ed-eco1,bench_idle_start_ns,3028
