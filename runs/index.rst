@@ -269,8 +269,26 @@ records hold the cause, the fix and the report lines.
      - as in run 25
      - 0
      - 12,237 cells
+   * - :doc:`27_grade_first_layout`
+     - ``075b252``
+     - the grade's first layout to the final report; sign-off's slack check FAIL on hold
+     - -4.8 placed, +30.1 flow, +41.0 sign-off
+     - -0.027 placed, 0
+     - -1.3 (SS), -0.6 (FF) sign-off
+     - 1 gcell edge over by 1 track, as the base
+     - 0
+     - 24,451 after global route
+   * - :doc:`28_grade_record`
+     - ``589930d``
+     - the grade with a 6 ps hold margin, sign-off with --record: FAIL on the frozen pins alone, 28 passed
+     - -4.8 placed, +37.4 flow, +43.9 sign-off
+     - -0.027 placed, 0
+     - +8.5 (FF)
+     - 1 gcell edge over by 1 track, as the base
+     - 0
+     - 24,297 (11,296 cells)
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
-eco2 and run 24 for eco1 and eco3, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
+eco2 and run 24 for eco1 and eco3 and run 28 for the speed grade, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
 rows (runs 13 and 14), which described layouts that the flow no longer builds, and run 17 showed that a
 design without rows fails the check.
