@@ -171,7 +171,7 @@ Speed grade 1.25 GHz
 
 The plan's section Speed grade 1.25 GHz and the grade's limits were read once more before the grade was
 built, in the same way. Rows S1 to S5 come from that reading and are fixed in the plan or the limits. Rows S6
-to S9 were found while the grade was built.
+to S10 were found while the grade was built.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ to S9 were found while the grade was built.
        and sign-off -1.3 ps at SS and -0.6 ps at FF.
      - medium
      - A hold margin of 6 ps after the clock tree and 3 ps after routing (``HOLD_MARGIN = 6``).
-     - run 28 (final flow report +8.86 ps hold)
+     - run 28 (sign-off hold +8.5 ps at FF, +23.4 ps at SS)
    * - S8
      - With the router's margin factors the hold repairs put five hold buffers (143 ps) on ``bg_q_ready``.
        At 800 ps that input is the base's only failing path, -13.2 ps at sign-off (run 26).
@@ -250,3 +250,11 @@ to S9 were found while the grade was built.
      - medium
      - The base names no effort (``SYNTH_EFFORT`` empty), and the grade names high effort.
      - the base's rebuild, byte-identical to release 1.2
+   * - S10
+     - The floorplan places the stream, credit and scan pins with the pin placer, which follows the netlist.
+       On the grade's netlist seven west-edge pins changed places, and sign-off's frozen check failed on pins
+       and pin order (run 28), so the grade would not drop into the base's place.
+     - high
+     - The grade's floorplan moves every signal pin to where the base's routed DEF has it (``PIN_SOURCE``).
+     - all 370 signal pins of the grade's floorplan equal to the base's (run 28), sign-off's frozen check in
+       the release run
