@@ -161,9 +161,9 @@ model:
 	for revision in $(REVISIONS); do python3 model/generate.py --revision $$revision && \
 		python3 model/generate.py --revision $$revision --check; done
 
-# the README's picture is the placed layout, scaled down and committed
+# the README's picture is the placed layout, scaled down and committed, and a grade's goes beside it
 readme-picture: $(BUILD)/placed.png
-	mkdir -p doc/images && convert $< -resize 600x doc/images/layout.png
+	mkdir -p doc/images && convert $< -resize 600x doc/images/layout$(if $(GRADE),_$(GRADE)).png
 
 # checks of a revision run on what its build left and never start the base stages in its folder
 PLACED = $(if $(REV),,$(BUILD)/placed.odb)

@@ -670,6 +670,13 @@ placer follows the netlist. Synthesis, placement, clock tree and routing are the
 
 The grade covers the 4 Gbin/s peak, which four engines at 1.11 GHz miss.
 
+.. image:: images/layout_1g25.png
+   :width: 480
+   :alt: placed layout of dingle_ed-1g25
+
+The picture shows the grade's placed layout at commit ``4d91091`` (``make GRADE=1g25 readme-picture``), with
+the base's macros and pins and the grade's own cells.
+
 Cycle budget
 ~~~~~~~~~~~~
 
