@@ -786,6 +786,10 @@ which take the core period, its setup uncertainty and this bound from ``CORE_PER
 ``CORE_SETUP_UNCERTAINTY`` and ``CROSSING_BOUND`` (in ps) and use the base's 900.9, 27.03 and 900 when a
 variable is unset or empty.
 
+No exception lies inside one clock, so none needs a proof or an assertion. The ten exceptions are those of
+the crossings and the reset ports, and sign-off's exception checks passed on them at 800 ps in run 28, where
+they cover 3,632 endpoints, as on the base.
+
 Repairs
 ~~~~~~~
 
