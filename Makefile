@@ -226,21 +226,18 @@ STEP = checks/step.sh $(BUILD)/$@/steps
 early: $(BUILD)/placed.odb sram-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
 
-# CI runs the base's chain and each grade's chain side by side, each at the thread count of its layout, in
-# one tally. eco3 and the grades share their RTL, so coverage and mutants run on the grades alone. A grade
-# takes its pins from the base's routed layout, so its flow waits for the base's.
+# CI runs the base's chain, each grade's function checks and each grade's flow side by side, the flows at the
+# thread counts of their layouts, in one tally. eco3 and the grades share their RTL, so coverage and mutants
+# run on the grades alone. A grade takes its pins from the base's routed layout, so the base's flow comes
+# first in its chain and the grade's flow waits for it.
 CI_STEP = checks/step.sh build/$(TOP)/ci/steps
 
 ci: sram-views
 	rm -rf build/$(TOP)/ci
-	$(MAKE) -j 2 ci-base $(addprefix ci-,$(GRADES))
+	$(MAKE) -j 3 ci-base $(addprefix ci-function-,$(GRADES)) $(addprefix ci-,$(GRADES))
 	checks/step.sh --tally build/$(TOP)/ci/steps
 
 ci-base-flow:
-	$(CI_STEP) function $(MAKE) function
-	$(CI_STEP) function-eco3 $(MAKE) function-eco3
-	$(CI_STEP) model-compare python3 model/generate.py --compare
-	for revision in $(REVISIONS); do $(CI_STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
 	$(CI_STEP) flow $(MAKE) final
 
 ci-base: ci-base-flow
@@ -251,11 +248,15 @@ ci-base: ci-base-flow
 	$(CI_STEP) clock-insertion $(MAKE) check-clock-insertion
 	$(CI_STEP) slvt-share $(MAKE) check-slvt-share
 	for check in $(subst _,-,$(CI_CHECKS)); do $(CI_STEP) $$check $(MAKE) check-$$check; done
+	$(CI_STEP) function $(MAKE) function
+	$(CI_STEP) function-eco3 $(MAKE) function-eco3
+	$(CI_STEP) model-compare python3 model/generate.py --compare
+	for revision in $(REVISIONS); do $(CI_STEP) model-compare-$$revision python3 model/generate.py --revision $$revision --compare; done
 
 $(addprefix ci-function-,$(GRADES)): ci-function-%:
 	$(CI_STEP) function-$* $(MAKE) GRADE=$* function FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
-$(addprefix ci-,$(GRADES)): ci-%: ci-function-% ci-base-flow
+$(addprefix ci-,$(GRADES)): ci-%: ci-base-flow
 	$(CI_STEP) flow-$* $(MAKE) GRADE=$* final
 	$(CI_STEP) equiv-final-$* $(MAKE) GRADE=$* equiv-final
 	$(CI_STEP) early-$* $(MAKE) GRADE=$* early
