@@ -221,7 +221,7 @@ to S10 were found while the grade was built.
        grade's chain runs beside the base's with its function checks, flow to the final report, routed proof,
        early sign-off, floorplan check, flow gate, clock insertion, SLVT share, four-state and scan shift
        checks.
-     - the two CI chains as built. Their run time has not been measured.
+     - CI in 1,338 s, 25 of 25 steps, in a fresh clone of ``2f7f3f0`` beside a sign-off (README, Building)
    * - S6
      - ``CORE_PERIOD``, unset for the base, was exported empty, and the constraints created ``clk`` with an
        empty period. The base then synthesized without a clock (70,870 cells against 71,486). Found by
