@@ -275,7 +275,7 @@ records hold the cause, the fix and the report lines.
      - -4.8 placed, +30.1 flow, +41.0 sign-off
      - -0.027 placed, 0
      - -1.3 (SS), -0.6 (FF) sign-off
-     - 1 gcell edge over by 1 track, as the base
+     - 5 gcell edges over the adjusted capacity by a track, 3 after repair, all with free tracks (base 1)
      - 0
      - 24,451 after global route
    * - :doc:`28_grade_record`
@@ -284,7 +284,7 @@ records hold the cause, the fix and the report lines.
      - -4.8 placed, +37.4 flow, +43.9 sign-off
      - -0.027 placed, 0
      - +8.5 (FF)
-     - 1 gcell edge over by 1 track, as the base
+     - 4 gcell edges over the adjusted capacity by a track, 2 after repair, all with free tracks (base 1)
      - 0
      - 24,297 (11,296 cells)
 
