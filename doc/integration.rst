@@ -174,8 +174,9 @@ Speed grade
 The speed grade ``dingle_ed-1g25`` carries the function of eco3 with ``clk`` at 1.25 GHz. It has the base's
 die and core outline, pin positions and order, M8 and M9 grid and feed points, so it replaces the base in the
 SoC floorplan without a change. The fabric side, the scan shift and the port delays in ns are the base's. On
-the workload its four engines decode 4 x 1.25 / 1.196 = 4.18 Gbin/s against the base's 3.7 Gbin/s, so a SoC
-that must reach the 4 Gbin/s peak of multi-channel search playback needs the grade.
+the workload its four engines take 1.200 cycles per bin and decode 4 x 1.25 / 1.200 = 4.17 Gbin/s against
+the base's 3.7 Gbin/s, so a SoC that must reach the 4 Gbin/s peak of multi-channel search playback needs the
+grade.
 
 Its synthesis, placement, clock tree and routing are its own, and so are its netlist, Liberty views,
 parasitics and clock insertion delay. The SoC's ``clk`` tree must therefore be balanced against the grade's

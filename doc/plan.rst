@@ -658,9 +658,9 @@ placer follows the netlist. Synthesis, placement, clock tree and routing are the
    * - Bound of every crossing
      - 0.9 ns
      - 0.8 ns
-   * - Throughput on the workload (1.196 cycles per bin)
+   * - Throughput on the workload
      - 4 x 1.11 / 1.196 = 3.7 Gbin/s
-     - 4 x 1.25 / 1.196 = 4.18 Gbin/s
+     - 4 x 1.25 / 1.200 = 4.17 Gbin/s
    * - Synthesis
      - default effort
      - high effort
@@ -668,7 +668,9 @@ placer follows the netlist. Synthesis, placement, clock tree and routing are the
      - aim at sign-off through the router's margin factors
      - timed as sign-off times, with a 10 ps setup guard band and a 6 ps hold margin
 
-The grade covers the 4 Gbin/s peak, which four engines at 1.11 GHz miss.
+The grade covers the 4 Gbin/s peak, which four engines at 1.11 GHz miss. The workload takes 1.200 cycles per
+bin at the grade's clock against 1.196 at the base's (run 28). The stream's clock stays at 800 MHz, and the
+cause of the difference was not measured.
 
 .. image:: images/layout_1g25.png
    :width: 480
