@@ -287,6 +287,15 @@ records hold the cause, the fix and the report lines.
      - 4 gcell edges over the adjusted capacity by a track, 2 after repair, all with free tracks (base 1)
      - 0
      - 24,297 (11,296 cells)
+   * - :doc:`29_release_1_3`
+     - ``6c3e086``
+     - release 1.3, make signoff as committed: the grade, eco1, eco2 and eco3 SIGNOFF PASS, the base SIGNOFF OPEN on its listed end_reset rows, 52 passed and 0 failed
+     - +84.7, +29.5, +86.3, +86.2, +86.3
+     - 0
+     - +7.9, +6.7, +8.6, +7.9, +7.9 (FF)
+     - the grade 4 gcell edges over the adjusted capacity by a track after repair, all with free tracks; the others as in run 25
+     - 0
+     - 12,237, 11,253, 12,276, 12,244, 12,238 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
 eco2 and run 24 for eco1 and eco3 and run 28 for the speed grade, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
