@@ -56,10 +56,14 @@ overflows.
   is decoded with the old table.
 - The sender is reset by ``fabric_rst_n`` together with the block. After a core reset alone it must wait for
   ``s_axis_tready``, which stays low until an idle message has been sent for every engine. Packets of slices
-  that the core reset ended are dropped and credited if the sender still sends them.
+  that the core reset ended are dropped and credited if the sender sends them before it starts a new slice on
+  their engine. It must not send them after that, because the engine would take them as data of the new
+  slice.
 
 Slices cut by either reset must be sent again. After a fabric reset their end entries carry the aborted bit,
-and after a core reset they leave no end entry at all.
+and after a core reset they leave no end entry at all. Both init tables and the map must also be written
+again after either reset, because a configuration packet that is not yet written when the reset acts can be
+lost, and a core reset can stop a table write part way.
 
 In the base revision, a fabric reset whose abort reaches an engine in the cycle that the engine
 pushes a slice's end entry makes the engine push a second, aborted end entry for that slice. A consumer that

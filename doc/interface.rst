@@ -176,7 +176,8 @@ the ingress FIFO is nearly full.
      - table word of the first payload word; later words go to the next addresses, modulo 256
    * - 1:0
      - ``map``
-     - with target 2: bit 0 is the table of I slices, bit 1 the table of P slices
+     - with target 2: bit 0 is the table of I slices, bit 1 the table of P slices. The payload words of a map
+       packet are ignored.
 
 Packets of types 2 and 3 are dropped. A configuration packet takes effect only once its last word is
 received. The map is 2'b10 after a core reset (I slices use table 0, P slices table 1). The init tables are
@@ -303,7 +304,7 @@ block run from 0 to 14.
    * - Bits
      - Field
    * - 113:98
-     - macroblocks completed
+     - macroblocks completed, modulo 65,536
    * - 97
      - aborted (truncated slice or reset)
    * - 96:65
@@ -350,9 +351,12 @@ those of the reset synchronizers is reset synchronously.
 ``s_axis_tready`` is low from the assertion of either reset until both domains are out of reset and an idle
 message for every engine has appeared on the credit port. The credit port sends nothing while either domain is
 in reset. Because the assertion is synchronized, the outputs can keep their values for up to 10 ns after a
-reset port falls, and they behave as this section states from then on. The
-init tables and their contents are kept through either reset, and the slice-type map is reset by
-``rst_n`` only.
+reset port falls, and they behave as this section states from then on. A word accepted in that time counts as
+accepted before the reset, so it is lost with the FIFO, and a packet that it begins is one that the reset
+cut. The init tables and their contents are kept through either reset, and the slice-type map is reset by
+``rst_n`` only. A configuration packet that is not yet written when a reset acts may be lost, and a core
+reset can stop a table write part way. The sender must therefore write both init tables and the map again
+after either reset.
 
 With ``scan_mode`` high and ``scan_en`` low, the reset ports drive the synchronous resets directly instead of
 through the synchronizers, and the block otherwise works as in functional mode. The outputs then take their
@@ -371,7 +375,8 @@ Requests that meet
    * - FIFO storage (single port)
      - a write and a read in one cycle
      - The write goes first. A read is made in a cycle with no write. After a read has waited 8 cycles,
-       ``s_axis_tready`` is low for one cycle.
+       ``s_axis_tready`` is low for one cycle. With ``s_axis_tvalid`` held high, the FIFO not nearly full
+       and the dispatcher taking every word, 12 words are accepted and one is refused in every 13 cycles.
    * - Init table (single port)
      - initializations and configuration writes
      - Served in stream order per table. An initialization is ordered when the dispatcher forwards the

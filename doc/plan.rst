@@ -236,9 +236,14 @@ slice start and end, a slice needs about 700 bins. The sustained workload theref
 mixed I and P slices of 2,000 bins or more, which at 1.1 cycles per bin average about 1.23.
 
 The stream carries 64 bits at 800 MHz (51.2 Gb/s), of which the engines need about a tenth. FIFO writes have
-priority, and after a read has waited 8 cycles the stream is stalled for one, so even a stream that never
-pauses leaves the read side one word in nine cycles (5.7 Gb/s). The FIFO holds 128 words, which covers the
-credited slice data of six engines (6 x 2 packets x 5 words = 60 words) plus configuration bursts.
+priority, and after a read has waited 8 cycles the stream is stalled for one. Because the stall and the write
+each pass a register, a stream that never pauses leaves the read side only one word in 13 cycles (3.9 Gb/s),
+which is less than the engines need. Slice data holds the stream at that rate only for a burst, because the
+sender has credits for at most two packets per engine (40 words with four engines), and while the stream
+pauses the read side can take a word every second cycle. A long run of configuration packets, which take no
+credit, can keep the read side at one word in 13 cycles until the FIFO is nearly full. The FIFO holds 128
+words, which covers the credited slice data of six engines (6 x 2 packets x 5 words = 60 words) plus
+configuration bursts.
 
 Timing budgets
 --------------
