@@ -72,7 +72,7 @@
       "+test=idle +case=short",
       "+test=backpressure +case=workload +seed=3 +queue_full=1",
       "+test=backpressure +case=short +seed=11",
-      "+test=config_live +case=config_live",
+      "+test=config_live +case=config_live +next=start_reset",
       "+test=layer_switch +case=layer_switch +turns=1",
       "+test=wide +case=wide",
       "+test=truncated +case=truncated",

@@ -785,6 +785,195 @@ module dingle_ed_tb;
     hold_starts = 1'b0;
   endtask
 
+  // Every reset time after the edge that takes a word ends in 0.03 ns, so the reset never falls on a
+  // fabric_clk edge.
+  localparam int PAUSE_WORDS = 4;
+  localparam real PAUSE_RESET_NS = 100.03;
+  localparam real START_FIRST_NS = 8.03;
+  localparam real START_STEP_NS = 0.2;
+  localparam int START_STEPS = 61;
+  localparam int RECOVERY_CYCLES = 1000;
+
+  int recovery_most = 0;
+
+  function automatic string missing_idle();
+    string text;
+    text = "";
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (!idle_mask[engine])
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d", engine)};
+    return text;
+  endfunction
+
+  // s_axis_tready within a bound after a reset is released
+  task automatic wait_ready(output int waited);
+    waited = 0;
+    while (s_axis_tready !== 1'b1 && waited < RECOVERY_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // A core reset frees an engine that a fabric reset left busy, so the plays can go on.
+  task automatic recover_with_core_reset();
+    int waited;
+    @(posedge fabric_clk);
+    #0.13 rst_n = 1'b0;
+    $display("NOTE %0.1f ns: rst_n asserted to free the engines", $realtime);
+    repeat (12) @(posedge fabric_clk);
+    #0.41 rst_n = 1'b1;
+    wait_ready(waited);
+    if (s_axis_tready !== 1'b1) begin
+      fail($sformatf("s_axis_tready still low %0d clk cycles after a core reset", RECOVERY_CYCLES));
+      finish_run();
+    end
+  endtask
+
+  // Slice 0 alone on an engine, with fabric_rst_n asserted delay ns after the edge that takes the first words of
+  // its first packet. With stop set, the sender sends no word after them until the reset. The outcome is S for a
+  // slice without entries, A for one aborted after its header entry, H for an engine that sends no idle message
+  // after the reset, and - for anything else.
+  task automatic start_reset_play(input int engine, input int words, input bit stop, input real delay,
+                                  output byte outcome);
+    int taken;
+    int waited;
+    bit hung;
+    string play;
+
+    if (stop && words == 1)
+      play = $sformatf("slice 0 on engine %0d, fabric reset with the sender stopped after its header word", engine);
+    else if (stop)
+      play = $sformatf("slice 0 on engine %0d, fabric reset with the sender stopped after %0d payload words",
+                       engine, words - 1);
+    else
+      play = $sformatf("slice 0 on engine %0d, fabric reset %0.2f ns after its header word", engine, delay);
+
+    quiet_stream(24);
+    watch_engine = engine;
+    watch_header = -1;
+    watch_ends = '{0, 0};
+    watch_end = '{-1, -1};
+
+    // starts are let go between edges, so the header is seen on the bus before it is taken
+    #0.1;
+    first_engine = 4'(engine);
+    hold_starts = 1'b0;
+    do begin
+      @(posedge fabric_clk);
+      #0.1;
+    end while (!(start_mark && s_axis_tvalid));
+    hold_starts = 1'b1;
+    first_engine = 4'hf;
+    if (start_slice != 0 || s_axis_tdata[61:59] != 3'(engine))
+      fail($sformatf("slice %0d started on engine %0d instead of slice 0 on engine %0d", start_slice,
+                     s_axis_tdata[61:59], engine));
+
+    // the pause is set while the last word before it is on the bus
+    taken = 0;
+    forever begin
+      if (stop && taken == words - 1)
+        pause = 1'b1;
+      @(posedge fabric_clk);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        taken++;
+      if (taken == words)
+        break;
+      #0.1;
+    end
+
+    #(delay) fabric_rst_n = 1'b0;
+    pause = 1'b0;
+    repeat (12) @(posedge fabric_clk);
+    #0.41 fabric_rst_n = 1'b1;
+
+    // s_axis_tready rises once every engine has sent its idle message
+    wait_ready(waited);
+    hung = s_axis_tready !== 1'b1;
+    if (hung) begin
+      fail($sformatf("%s: no idle message for engine %s within %0d clk cycles after its release, %s", play,
+                     missing_idle(), RECOVERY_CYCLES, "s_axis_tready stays low"));
+      recover_with_core_reset();
+    end else if (waited > recovery_most) begin
+      recovery_most = waited;
+    end
+
+    settle_queues(16);
+    @(negedge clk) close_aborted = 1'b1;
+    @(negedge clk) close_aborted = 1'b0;
+    if (hung)
+      outcome = "H";
+    else if (watch_header < 0 && watch_ends[0] == 0 && watch_ends[1] == 0)
+      outcome = "S";
+    else if (watch_header >= 0 && watch_ends[0] == 1 && watch_ends[1] == 1 && watch_entry[0][0][97] &&
+             watch_entry[1][0][97])
+      outcome = "A";
+    else
+      outcome = "-";
+    if (outcome == "-")
+      fail($sformatf("%s: %s, %s", play, end_entries(0), end_entries(1)));
+  endtask
+
+  // the next slice on the engine ends as in the first play
+  task automatic start_reset_next(input int engine, input int reference [2]);
+    int span [2];
+    timed_play(engine, span);
+    if (span[0] != reference[0] || span[1] != reference[1])
+      fail($sformatf("slice 0 on engine %0d after a fabric reset: end entries %0d and %0d cycles after the %s",
+                     engine, span[0], span[1],
+                     $sformatf("header entry, %0d and %0d in the first play", reference[0], reference[1])));
+  endtask
+
+  task automatic start_reset_sequence();
+    int reference [2];
+    int engine;
+    real delay;
+    byte outcome;
+    string outcomes;
+
+    // The first play writes the tables, and the later ones go without them, after every fabric reset too.
+    timed_play(0, reference);
+    tables_kept = 1'b1;
+
+    // the sender stopped after the header word, then after 1 to 3 payload words
+    for (engine = 0; engine < ENGINES; engine++) begin
+      outcomes = "";
+      for (int words = 1; words <= PAUSE_WORDS; words++) begin
+        start_reset_play(engine, words, 1'b1, PAUSE_RESET_NS, outcome);
+        outcomes = {outcomes, string'(outcome)};
+        start_reset_next(engine, reference);
+      end
+      $display("NOTE %0.1f ns: engine %0d, fabric resets with the sender stopped after 0 to %0d payload words: %s",
+               $realtime, engine, PAUSE_WORDS - 1, outcomes);
+    end
+
+    // a stream without pause, the engines in turn
+    outcomes = "";
+    for (int step = 0; step < START_STEPS; step++) begin
+      engine = step % ENGINES;
+      delay = START_FIRST_NS + real'(step) * START_STEP_NS;
+      start_reset_play(engine, 1, 1'b0, delay, outcome);
+      outcomes = {outcomes, string'(outcome)};
+      start_reset_next(engine, reference);
+    end
+    $display("NOTE %0.1f ns: fabric resets from %0.2f to %0.2f ns after the header word, engines 0 to %0d in turn: %s",
+             $realtime, START_FIRST_NS, START_FIRST_NS + real'(START_STEPS - 1) * START_STEP_NS, ENGINES - 1,
+             outcomes);
+    $display("NOTE s_axis_tready rose at most %0d clk cycles after the release of fabric_rst_n", recovery_most);
+    watch_engine = -1;
+
+    // the whole case after the last reset
+    quiet_stream(24);
+    hold_starts = 1'b0;
+  endtask
+
+  // a test that plays the case of another test
+  function automatic string case_of_test(input string test);
+    case (test)
+      "start_reset": return "end_reset";
+      default: return test;
+    endcase
+  endfunction
+
   task automatic read_case(input string name);
     string folder;
     folder = {"tests/cases/", name};
@@ -883,20 +1072,21 @@ module dingle_ed_tb;
       wait_finished();
     end
 
-    // a second test on its own case, with the engines idle and in functional mode
+    // a second test, with the engines idle and in functional mode
     if (next_test != "") begin
       test_name = next_test;
-      case_name = next_test;
+      case_name = case_of_test(next_test);
       scan_mode = 1'b0;
       apply_settings(test_name);
       case (test_name)
-        "end_reset": hold_starts = 1'b1;
+        "end_reset", "start_reset": hold_starts = 1'b1;
         default: ;
       endcase
       @(negedge fabric_clk);
       read_case(case_name);
       case (test_name)
         "end_reset": end_reset_sequence();
+        "start_reset": start_reset_sequence();
         default: ;
       endcase
       wait_finished();

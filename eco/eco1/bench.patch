@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 5b35d24..378a1a9 100644
+index 05527be..a9c26c9 100644
 --- a/design.json
 +++ b/design.json
 @@ -55,31 +55,35 @@
@@ -40,7 +40,7 @@ index 5b35d24..378a1a9 100644
 +      "+test=idle +case=short +revision=eco1",
 +      "+test=backpressure +case=workload +seed=3 +revision=eco1 +queue_full=1",
 +      "+test=backpressure +case=short +seed=11 +revision=eco1",
-       "+test=config_live +case=config_live",
+       "+test=config_live +case=config_live +next=start_reset",
 -      "+test=layer_switch +case=layer_switch +turns=1",
 -      "+test=wide +case=wide",
 -      "+test=truncated +case=truncated",
@@ -59,7 +59,7 @@ index 5b35d24..378a1a9 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index 87e30b6..531c4ea 100644
+index c57c3c8..6903d0a 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,7 @@ module dingle_ed_tb;
@@ -70,9 +70,9 @@ index 87e30b6..531c4ea 100644
    string next_test;
    int unsigned seed;
    int reset_at;
-@@ -785,9 +786,125 @@ module dingle_ed_tb;
-     hold_starts = 1'b0;
-   endtask
+@@ -974,9 +975,125 @@ module dingle_ed_tb;
+     endcase
+   endfunction
  
 +  // A fabric reset is swept over the clk cycles before the entry of a skipped macroblock, which follows its
 +  // layer decision by a fixed count. The count starts at the header entry, which is on the core clock like the
@@ -197,7 +197,7 @@ index 87e30b6..531c4ea 100644
      $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
      sender.read_case(folder);
      scoreboard.read_case(folder);
-@@ -806,6 +923,7 @@ module dingle_ed_tb;
+@@ -995,6 +1112,7 @@ module dingle_ed_tb;
        end
        "config_live", "reset_fabric", "reset_core": gap_percent = 8'd5;
        "layer_switch": gap_percent = 8'd20;
@@ -205,7 +205,7 @@ index 87e30b6..531c4ea 100644
        "truncated": begin
          gap_percent = 8'd20;
          spread = 1'b1;
-@@ -831,6 +949,8 @@ module dingle_ed_tb;
+@@ -1020,6 +1138,8 @@ module dingle_ed_tb;
        seed = 1;
      if (!$value$plusargs("reset_at=%d", reset_at))
        reset_at = 100;
@@ -214,18 +214,19 @@ index 87e30b6..531c4ea 100644
      if (!$value$plusargs("next=%s", next_test))
        next_test = "";
      read_case(case_name);
-@@ -890,13 +1010,14 @@ module dingle_ed_tb;
+@@ -1079,7 +1199,7 @@ module dingle_ed_tb;
        scan_mode = 1'b0;
        apply_settings(test_name);
        case (test_name)
--        "end_reset": hold_starts = 1'b1;
-+        "end_reset", "layer_reset": hold_starts = 1'b1;
+-        "end_reset", "start_reset": hold_starts = 1'b1;
++        "end_reset", "start_reset", "layer_reset": hold_starts = 1'b1;
          default: ;
        endcase
        @(negedge fabric_clk);
-       read_case(case_name);
+@@ -1087,6 +1207,7 @@ module dingle_ed_tb;
        case (test_name)
          "end_reset": end_reset_sequence();
+         "start_reset": start_reset_sequence();
 +        "layer_reset": layer_reset_sequence();
          default: ;
        endcase

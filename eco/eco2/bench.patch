@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 5b35d24..f89e8ba 100644
+index 05527be..0b0c0aa 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,7 +64,9 @@
@@ -14,7 +14,7 @@ index 5b35d24..f89e8ba 100644
      "seconds": 10,
      "plusargs": [
 @@ -75,11 +77,11 @@
-       "+test=config_live +case=config_live",
+       "+test=config_live +case=config_live +next=start_reset",
        "+test=layer_switch +case=layer_switch +turns=1",
        "+test=wide +case=wide",
 -      "+test=truncated +case=truncated",
@@ -28,7 +28,7 @@ index 5b35d24..f89e8ba 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index 87e30b6..f6c32e6 100644
+index c57c3c8..b549509 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,7 @@ module dingle_ed_tb;
@@ -55,9 +55,9 @@ index 87e30b6..f6c32e6 100644
      .tables_kept      (tables_kept),
      .late_tail        (late_tail),
      .s_axis_tdata     (s_axis_tdata),
-@@ -785,9 +788,183 @@ module dingle_ed_tb;
-     hold_starts = 1'b0;
-   endtask
+@@ -974,9 +977,183 @@ module dingle_ed_tb;
+     endcase
+   endfunction
  
 +  // Resets are placed by clk cycles after the header entry of a slice whose first 9 bits are 510. The count
 +  // starts there because the header entry is on the core clock, like the abort, while the first packet
@@ -240,7 +240,7 @@ index 87e30b6..f6c32e6 100644
      $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
      sender.read_case(folder);
      scoreboard.read_case(folder);
-@@ -815,6 +992,12 @@ module dingle_ed_tb;
+@@ -1004,6 +1181,12 @@ module dingle_ed_tb;
          gap_percent = 8'd10;
          junk_percent = 8'd15;
        end
@@ -253,7 +253,7 @@ index 87e30b6..f6c32e6 100644
        "idle": hold_starts = 1'b1;
        default: ;
      endcase
-@@ -831,6 +1014,8 @@ module dingle_ed_tb;
+@@ -1020,6 +1203,8 @@ module dingle_ed_tb;
        seed = 1;
      if (!$value$plusargs("reset_at=%d", reset_at))
        reset_at = 100;
@@ -262,10 +262,10 @@ index 87e30b6..f6c32e6 100644
      if (!$value$plusargs("next=%s", next_test))
        next_test = "";
      read_case(case_name);
-@@ -891,12 +1076,17 @@ module dingle_ed_tb;
+@@ -1080,6 +1265,10 @@ module dingle_ed_tb;
        apply_settings(test_name);
        case (test_name)
-         "end_reset": hold_starts = 1'b1;
+         "end_reset", "start_reset": hold_starts = 1'b1;
 +        "error_reset": begin
 +          hold_starts = 1'b1;
 +          only_engine = 4'(SWEEP_ENGINE);
@@ -273,9 +273,10 @@ index 87e30b6..f6c32e6 100644
          default: ;
        endcase
        @(negedge fabric_clk);
-       read_case(case_name);
+@@ -1087,6 +1276,7 @@ module dingle_ed_tb;
        case (test_name)
          "end_reset": end_reset_sequence();
+         "start_reset": start_reset_sequence();
 +        "error_reset": error_reset_sequence();
          default: ;
        endcase
