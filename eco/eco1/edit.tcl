@@ -552,9 +552,11 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     }
 }
 
-# the end-entry fix of eco3, which eco1 carries
+# the end-entry and start-reset fixes of eco3, which eco1 carries
 source eco/eco3/end_entry.tcl
 end_entry_fix
+source eco/eco3/start_reset.tcl
+start_reset_fix
 
 set patch [dict create revision eco1 cells $cells nets $nets reconnect $reconnect remove {}]
 set flops 0
