@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below was shown with a
 concrete failing case, and each fix is now part of the specification. Rows 1 to 14 come from that review and
-rows 15 to 20 from a second reading of the plan. Row 21 was found by a test of a late change after the RTL
-freeze, and is fixed by the late change ``eco3``. The speed grade has a table of its own below.
+rows 15 to 20 from a second reading of the plan. Rows 21 and 22 were found after the RTL freeze and are
+fixed by the late change ``eco3``. The speed grade has a table of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,20 @@ freeze, and is fixed by the late change ``eco3``. The speed grade has a table of
        because its RTL is frozen. A consumer sees it only after a fabric reset.
      - end_reset after reset_fabric on every engine, which eco1, eco2 and eco3 pass and the base fails as a
        listed miss; eco3 and eco1 sign-off; eco2 error_reset
+   * - 22
+     - A fabric reset that comes after the dispatcher has taken the header word of a slice's first packet and
+       before it has forwarded payload word 0 leaves the engine busy in the dispatcher and idle in the engine,
+       which ignores the abort, so no ``done`` ever comes. The engine gets no idle message and
+       ``s_axis_tready`` stays low until a core reset. A sender that pauses before payload word 0 meets it
+       every time, and a stream that never pauses meets it in a window of one or two ``clk`` cycles at each
+       slice start.
+     - high
+     - The dispatcher sets no busy bit in a cycle of either reset, and clears the busy bit of the engine
+       whose header word it has taken and whose payload word 0 it has not forwarded when the fabric reset
+       arrives, so the slice counts as never started. eco3 makes the fix on the frozen base, and eco1 and
+       eco2 carry it. The base keeps the fault, because its RTL is frozen.
+     - start_reset after config_live on every engine, which eco1, eco2, eco3 and the grade pass and the base
+       fails as a listed miss
 
 Speed grade 1.25 GHz
 --------------------

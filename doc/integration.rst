@@ -65,10 +65,19 @@ and after a core reset they leave no end entry at all. Both init tables and the 
 again after either reset, because a configuration packet that is not yet written when the reset acts can be
 lost, and a core reset can stop a table write part way.
 
-In the base revision, a fabric reset whose abort reaches an engine in the cycle that the engine
-pushes a slice's end entry makes the engine push a second, aborted end entry for that slice. A consumer that
-keeps the framing across a fabric reset must drop an end entry that follows an end entry of the same engine
-and channel. eco1, eco2 and eco3 do not have this fault.
+The base revision has two faults at a fabric reset, which eco1, eco2, eco3 and the speed grade do not have:
+
+- A fabric reset whose abort reaches an engine in the cycle that the engine pushes a slice's end entry makes
+  the engine push a second, aborted end entry for that slice. A consumer that keeps the framing across a
+  fabric reset must drop an end entry that follows an end entry of the same engine and channel.
+- A fabric reset that comes after the header word of a slice's first packet has been taken and before the
+  block has forwarded payload word 0 leaves that engine busy for good. Its idle message never comes and
+  ``s_axis_tready`` stays low until ``rst_n`` is asserted. A sender that pauses inside a first packet meets it
+  every time, and a stream that never pauses meets it in a window of one or two ``clk`` cycles at each slice
+  start. With the base, the SoC must follow every fabric reset with a core reset.
+
+In the revisions, a slice whose payload word 0 had not been forwarded when the fabric reset arrived counts
+as never started and leaves no entry. A slice that had reached its engine is aborted as usual.
 
 Placement in the SoC
 --------------------
@@ -154,10 +163,10 @@ replace another without a change to the SoC floorplan. Their netlists, Liberty v
      - Use
    * - base
      - none
-     - the frozen start, which keeps the duplicated end entry after a fabric reset
+     - the frozen start, which keeps the two faults at a fabric reset above
    * - eco3
      - An abort that reaches an engine in the cycle of its end entry's push leaves that entry as the slice's
-       only end entry.
+       only end entry. A fabric reset before a slice's payload word 0 is forwarded frees its engine.
      - current streams
    * - eco1
      - A neighbor macroblock of the other layer counts as unavailable when context increments are derived.

@@ -92,10 +92,10 @@ never sends more than the engine's credits allow, so the buffer has no ready sig
      - in
      - pulse: end the current slice as aborted (fabric reset)
 
-The dispatcher counts an engine busy from the first packet it forwards until ``done``. When it decodes the
-header of a first packet for an idle engine, it asserts that engine's wake request and holds the packet at
-the FIFO head until the engine's gate enable is registered, so no word reaches a stopped clock. The
-engine's clock stops again when ``active`` falls.
+The dispatcher counts an engine busy from the cycle in which it takes the header word of the slice's first
+packet until ``done``. When it decodes the header of a first packet for an idle engine, it asserts that
+engine's wake request and holds the packet at the FIFO head until the engine's gate enable is registered, so
+no word reaches a stopped clock. The engine's clock stops again when ``active`` falls.
 
 The ``pkt_*`` signals and ``abort`` pass one register stage between the dispatcher and each engine, and
 ``credit`` and ``done`` pass one on the way back. A first packet without payload words is dropped with a
@@ -104,9 +104,13 @@ credit and the engine stays idle. The dispatcher keeps the credits it owes each 
 ``cdc_fifo`` is full.
 
 When the fabric reset reaches the core domain, the dispatcher drops the packet in progress and raises the
-wake request of every engine and of ``context_init``, and ``abort`` follows one cycle later. An engine that
-was busy stays busy until its ``done``, and every engine gets an idle message once the fabric domain is out
-of reset.
+wake request of every engine and of ``context_init``, and ``abort`` follows one cycle later. An engine whose
+slice has reached it, by payload word 0 with ``pkt_head``, stays busy until its ``done``. An engine whose
+first packet's header word has been taken but whose payload word 0 has not been forwarded is still in
+``S_IDLE`` and would ignore the abort, so the dispatcher clears its busy bit in the first cycle of the reset,
+and the slice counts as never started. No busy bit is set in a cycle of either reset. Every engine gets an
+idle message once the fabric domain is out of reset. The base keeps the busy bit of such an engine until a
+core reset, so its stream stays closed (:doc:`design_review`, row 22).
 
 An engine ignores ``abort`` while it has no slice. A busy engine drops every word that reaches it between
 ``abort`` and its ``done``, without a credit.

@@ -3,9 +3,10 @@ Late changes
 
 Each late change is a revision of the frozen design: ``eco1`` makes a neighbor of the other layer unavailable
 for context selection, ``eco2`` abandons a slice whose offset reaches the range, and ``eco3`` keeps an end
-entry that a fabric reset meets in the cycle of its push. The rules of ``eco1`` and ``eco2`` are in
-``doc/syntax.rst`` (Late changes), and that of ``eco3`` is the interface specification's rule for a fabric
-reset. ``eco1`` and ``eco2`` carry the change of ``eco3`` too. The folder ``eco/REVISION/`` holds the RTL
+entry that a fabric reset meets in the cycle of its push and frees an engine whose slice a fabric reset
+catches before its first payload word is forwarded. The rules of ``eco1`` and ``eco2`` are in
+``doc/syntax.rst`` (Late changes), and those of ``eco3`` are the interface specification's rules for a fabric
+reset. ``eco1`` and ``eco2`` carry the changes of ``eco3`` too. The folder ``eco/REVISION/`` holds the RTL
 change (``rtl.patch``), the testbench change with the run list of the revision (``bench.patch``, which
 ``eco3`` does not need) and the revision's test cases (``cases/``). The build copies the sources, applies both patches with ``patch -p1`` and builds the copy, so the
 base RTL, testbench and cases stay as they are.
@@ -21,8 +22,9 @@ Testbench
 The sign-off command takes at most twelve runs, and the base already has twelve, so each new test follows a
 base run through the base testbench's ``+next=TEST`` (``tb/README.rst``) instead of taking a run of its own.
 Both patches add the plusarg below, by which a run takes the cases of the revision, and their own tests. The
-base run ``reset_fabric`` keeps its second test ``end_reset`` in both revisions. Its case decodes the same
-under every revision, so it has no encoding of its own in ``eco/REVISION/cases``.
+base runs ``config_live`` and ``reset_fabric`` keep their second tests ``start_reset`` and ``end_reset`` in
+both revisions. Both play the case ``end_reset``, which decodes the same under every revision, so it has no
+encoding of its own in ``eco/REVISION/cases``.
 
 .. list-table:: Plusarg added
    :header-rows: 1
@@ -194,7 +196,7 @@ The re-encoded ``truncated`` differs in one slice. Its slice 6 is cut to the sam
    * - ``workload``, ``idle``, both ``backpressure``
      - ``workload`` and ``short``, encoded again
    * - ``config_live``
-     - ``config_live`` of the base, unchanged
+     - ``config_live`` of the base, then the test ``start_reset`` on the base case ``end_reset``
    * - ``layer_switch``
      - ``layer_switch`` encoded again with the engine turns, then the test ``neighbor_layer``
    * - ``drop``
@@ -276,7 +278,8 @@ keeps the error bit 0, so their expected entries are the same under ``eco2``, as
    * - ``reset_core``
      - ``reset`` of the base, then the test ``error_reset``
    * - the other ten base runs
-     - their base cases and tests, unchanged
+     - their base cases and tests, unchanged, ``start_reset`` after ``config_live`` and ``end_reset`` after
+       ``reset_fabric`` included
 
 .. list-table:: Cases of eco2
    :header-rows: 1
@@ -320,33 +323,57 @@ the cycles that the core reset takes to empty the queues.
 eco3
 ----
 
-``eco3`` is the base with the fix of the duplicated end entry (``doc/design_review.rst``, row 21), for the
-streams of today. Its RTL change is one condition of the engine: an abort in the cycle in which the engine
-pushes its end entry no longer sends it back to ``S_FINISH`` or sets ``aborted``, so the engine drains the
-slice that the pushed entry has closed. The abort still sets ``discard`` and flushes the input buffer in that
-cycle, as in the base. ``eco2`` has the same change, beside its stream errors, and ``eco1`` carries it.
+``eco3`` is the base with the fixes of two faults at a fabric reset (``doc/design_review.rst``, rows 21 and
+22), for the streams of today. Its RTL change is one condition of the engine and two of the dispatcher:
+
+- An abort in the cycle in which the engine pushes its end entry no longer sends it back to ``S_FINISH`` or
+  sets ``aborted``, so the engine drains the slice that the pushed entry has closed. The abort still sets
+  ``discard`` and flushes the input buffer in that cycle, as in the base.
+- The dispatcher sets no busy bit while ``fabric_rst`` is high, and clears the busy bit of the engine whose
+  header word it has taken and whose payload word 0 it has not forwarded (``header_pending`` and
+  ``target_select``) in the first cycle of ``fabric_rst``. That engine is still in ``S_IDLE`` and ignores the
+  abort, so it would never report ``done``.
+
+``eco2`` has both changes, beside its stream errors, and ``eco1`` carries them.
 
 ``eco3`` has no bench patch and no cases of its own. It plays the base runs, whose cases the model decodes
-the same under ``eco3``, and ``end_reset`` after ``reset_fabric`` sweeps the fault on every engine.
+the same under ``eco3``. ``end_reset`` after ``reset_fabric`` sweeps the first fault on every engine, and
+``start_reset`` after ``config_live`` the second.
 
 Netlist change
    Synthesis of the patched RTL changes one net in each engine, the override that reaches the state register
-   and ``aborted``. The patch that ``scripts/eco_patch.py`` generates from it adds 4 cells an engine (16 in
-   all). The hand edit ``eco/eco3/end_entry.tcl`` forms the same net from nets of the base in 3 cells an
-   engine (an AO21, an AND3 and a NAND2, 12 in all), because the override is a NAND2 of two base nets and
-   the other term is driven by an inverter whose input can be read. A NAND4 would save one more cell an
-   engine, but the design bars the kit's xp cells. The edit is sourced by ``eco/eco3/edit.tcl`` and by
-   ``eco1``'s edit, so both revisions have the same cells, and the equivalence checker proves each edited
-   netlist equal to its patched RTL before the layout step runs.
+   and ``aborted``, and the next state of the dispatcher's four busy bits. The patch that
+   ``scripts/eco_patch.py`` generates from it adds 40 cells and removes 4. The hand edit in ``eco/eco3`` forms
+   the same nets from nets of the base in 18 cells, and the equivalence checker proves the edited netlist
+   equal to the patched RTL before the layout step runs. The edit is sourced by ``eco/eco3/edit.tcl`` and by
+   ``eco1``'s edit, so both revisions have the same cells.
 
-The base's listed miss
-----------------------
+   ``end_entry.tcl`` adds 3 cells an engine (an AO21, an AND3 and a NAND2, 12 in all), because the override
+   is a NAND2 of two base nets and the other term is driven by an inverter whose input can be read. A NAND4
+   would save one more cell an engine, but the design bars the kit's xp cells.
+
+   ``start_reset.tcl`` adds 6 cells. In the base each busy bit's next state is the inverse of an OA33 of a
+   hold term (``rst``, ``done``, the bit's own QN) and a set term (``rst``, a net for no start that the four
+   bits share, and the engine's select). The shared net takes ``fabric_rst`` through one OR2. Each bit's
+   ``done`` pin takes ``done | (fabric_rst & header_pending & target_select)``, an OAI21 of the bit on the
+   QN pins of ``done_stage`` and ``target_select`` and on one OR2 of ``!fabric_rst`` and the QN pin of
+   ``header_pending``.
+
+The base's listed misses
+------------------------
 
 A fabric reset whose abort reaches an engine in the cycle in which the engine pushes its end entry makes the
 base engine push a second, aborted end entry, although the slice has already closed. The test ``end_reset``
 of the run ``reset_fabric`` sweeps that cycle on every engine (``tb/README.rst``). The base fails it at the
 reset 13 cycles before the end entry, where the end entry of engine 0 leaves each queue normal
-(``285c0010...``) and then aborted (``285c0012...``). The base's RTL is frozen, so the miss stays listed in
-``signoff/pending``. ``eco3``, ``eco1`` and ``eco2`` leave an end entry that the abort meets in the cycle of
-its push as pushed, and pass ``end_reset``. ``eco2``'s ``error_reset`` had found the same fault at the abort
-of an abandoned slice, and passes too.
+(``285c0010...``) and then aborted (``285c0012...``). ``eco3``, ``eco1`` and ``eco2`` leave an end entry that
+the abort meets in the cycle of its push as pushed, and pass ``end_reset``. ``eco2``'s ``error_reset`` had
+found the same fault at the abort of an abandoned slice, and passes too.
+
+A fabric reset after the base has taken the header word of a slice's first packet and before it has forwarded
+payload word 0 leaves that engine busy for good, with no idle message and ``s_axis_tready`` low. The test
+``start_reset`` of the run ``config_live`` finds it on every engine, in a pause of the sender after the header
+word and across the slice start of a stream that never pauses. ``eco3``, ``eco1`` and ``eco2`` free the
+engine and pass.
+
+The base's RTL is frozen, so both misses stay listed in ``signoff/pending``.
