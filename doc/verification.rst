@@ -120,11 +120,41 @@ design.
        entry.
 
 ``A`` stands for aborted end entries, ``N`` for normal ones and ``D`` for a normal end entry followed by an
-aborted copy. The simulator and the sign-off bench give the same outcomes. Sign-off judges coverage and
-mutants only when every run passes with no mutant on, so it judges neither on the base while the miss stands.
-The base's pending list names the failing item of the bench, of the gate-level check on both netlists, and
-of coverage and mutants. ``eco3``, whose RTL differs from the base's only in the fix, gives the coverage and
-mutant figures of that RTL.
+aborted copy. The simulator and the sign-off bench give the same outcomes.
+
+The test ``start_reset``, which follows ``config_live``, asserts a fabric reset after the block has taken the
+header word of a slice's first packet, in a pause of the sender after the header word and after 1, 2 and 3
+payload words, and across the slice start of a stream that never pauses. The base keeps the busy bit of an
+engine whose payload word 0 had not been forwarded, and that engine, still idle, ignores the abort
+(:doc:`design_review`, row 22). So the run ``config_live`` fails on the base, and ``eco3``, ``eco1`` and ``eco2``
+pass it. The outcomes below are from the simulator on the RTL of each design at the default ``clk`` period.
+
+.. list-table:: Outcomes of start_reset
+   :header-rows: 1
+
+   * - Design
+     - Pause plays on each engine
+     - Sweep
+     - Result
+   * - base
+     - ``HAAA``
+     - ``H`` for the resets from 14.83 to 16.63 ns after the edge that takes the header word
+     - Fails with 14 errors, the first ``slice 0 on engine 0, fabric reset with the sender stopped after its
+       header word: no idle message for engine 0 within 1000 clk cycles after its release, s_axis_tready stays
+       low``.
+   * - ``eco1``, ``eco2``, ``eco3``
+     - ``SAAA``
+     - ``S`` up to the window, ``A`` after it
+     - Pass. A slice whose payload word 0 had not reached its engine leaves no entry, and the next slice on
+       the engine decodes.
+
+``S`` stands for a slice without entries, ``A`` for an aborted slice and ``H`` for a play after which an
+engine sent no idle message (``tb/README.rst``).
+
+Sign-off judges coverage and mutants only when every run passes with no mutant on, so it judges neither on
+the base while the misses stand. The base's pending list names the failing items of the bench, of the
+gate-level check on both netlists, and of coverage and mutants. ``eco3``, whose RTL differs from the base's
+only in the fixes, gives the coverage and mutant figures of that RTL.
 
 Mutant survivors
 ----------------
