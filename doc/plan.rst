@@ -681,7 +681,7 @@ cause of the difference was not measured.
    :width: 480
    :alt: placed layout of dingle_ed-1g25
 
-The picture shows the grade's placed layout at commit ``4d91091`` (``make GRADE=1g25 readme-picture``), with
+The picture shows the grade's placed layout at commit ``131e739`` (``make GRADE=1g25 readme-picture``), with
 the base's macros and pins and the grade's own cells.
 
 Cycle budget
@@ -733,14 +733,20 @@ the cells with their scan twins may take 0.58 x 42,511 - 13,001.5 = 11,655 um2, 
      - 22,480.4
      - 10,776.0
      - 0.559
-   * - grade, 800 ps, high effort
+   * - grade, 800 ps, high effort (run 27)
      - 69,137
      - 22,332.5
      - 10,628.2
      - 0.556
+   * - grade with the start-reset fix (run 30)
+     - 68,916
+     - 22,319.3
+     - 10,614.9
+     - 0.556
 
-The figures are those of synthesis in :doc:`../runs/27_grade_first_layout`. Synthesis at the target stayed
-below the base's cell area, and the extra room of the budget was not used.
+The figures are those of synthesis in :doc:`../runs/27_grade_first_layout` and
+:doc:`../runs/30_start_reset`. Synthesis at the target stayed below the base's cell area, and the extra room
+of the budget was not used.
 
 SRAM power
 ~~~~~~~~~~

@@ -296,8 +296,18 @@ records hold the cause, the fix and the report lines.
      - the grade 4 gcell edges over the adjusted capacity by a track after repair, all with free tracks; the others as in run 25
      - 0
      - 12,237, 11,253, 12,276, 12,244, 12,238 cells
+   * - :doc:`30_start_reset`
+     - ``131e739``
+     - the start-reset fix: eco3, eco1 and eco2 as late changes, the grade laid out anew, sign-off with --record of the layout's figures
+     - +86.3, +86.3, +86.3 (sign-off); the grade -12.8 placed, +49.5 flow, +53.8 sign-off
+     - 0
+     - +7.9, +8.6, +7.9, +5.0 (FF)
+     - the grade 15 gcell edges over the adjusted capacity by a track, all with free tracks
+     - 0
+     - 12,239, 12,277, 12,245, 11,337 cells
 
-``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, run 18 for
-eco2 and run 24 for eco1 and eco3 and run 28 for the speed grade, against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
+``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, and run 30
+for the layout figures and cell counts of eco1, eco2, eco3 and the speed grade, whose bench figures are those
+of runs 18 (eco2), 24 (eco1, eco3) and 28 (the grade), against which the ``record`` check compares later runs. Run 16 withdrew the revisions' earlier
 rows (runs 13 and 14), which described layouts that the flow no longer builds, and run 17 showed that a
 design without rows fails the check.
