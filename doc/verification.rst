@@ -267,18 +267,18 @@ twelve runs, and the mutants take 577 s on 4 threads. None of its 50 mutants lie
 Mutants of eco3's change
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The condition that ``eco3`` changes selects the states in which a fabric reset's abort sends the engine to
-``S_FINISH`` and sets ``aborted``::
+``eco3`` changes one condition of the engine and two of the dispatcher. The engine's condition selects the
+states in which a fabric reset's abort sends the engine to ``S_FINISH`` and sets ``aborted``::
 
     state == S_INIT || state == S_START || state == S_DECODE || (state == S_FINISH && !push_end)
 
-Its mutants are drawn by hand in ``tests/mutants/eco3`` (``README.rst`` there), of the kinds that sign-off
-uses, over every part of the ``S_FINISH`` term and the ``||`` that joins it. ``push_end`` is
-``state == S_FINISH && entry_count != 2'd2``, and its mutants change only the copy that the term reads.
-``play.sh`` plays each through the twelve runs in the simulator. The revision passes every run, 12 mutants
-are caught and 8 change no output. Every mutant is caught by ``reset_fabric`` alone, and all but one by its
-test ``end_reset``, which the table gives as the outcomes on engine 0 (``tb/README.rst``). The bench stops at
-20 errors.
+The mutants of all three conditions are drawn by hand in ``tests/mutants/eco3`` (``README.rst`` there), of
+the kinds that sign-off uses. Those of the engine, 01 to 20, cover every part of the ``S_FINISH`` term and the
+``||`` that joins it. ``push_end`` is ``state == S_FINISH && entry_count != 2'd2``, and its mutants change
+only the copy that the term reads. ``play.sh`` plays each mutant through the twelve runs in the simulator. The
+revision passes every run, 12 mutants of the engine are caught and 8 change no output. Each of the 12 is
+caught by ``reset_fabric`` alone, and all but one by its test ``end_reset``, which the table gives as the
+outcomes on engine 0 (``tb/README.rst``). The bench stops at 20 errors.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +365,102 @@ No hand-drawn mutant survives that a test could catch. A test of the false term 
 in ``S_FINISH`` for entry room on a slice that is not aborted, and no input sequence reaches that state. The
 term that ``eco3`` adds is false wherever it could act, and the base's ``S_FINISH`` term acted only in the
 cycle of the push, so the fix has the function of the condition without that term.
+
+The dispatcher sets no busy bit while ``fabric_rst`` is high, and releases the bit of the engine whose header
+word it has taken and whose payload word 0 it has not forwarded. The set and release conditions of bit ``e``
+are::
+
+    start_go && select[e] && !fabric_rst
+    engine_done[e] || (fabric_rst && header_pending && target_select[e])
+
+Mutants 21 to 38 cover the ``!fabric_rst`` term of the set and its ``&&``, the release term, each of its
+three signals, its two ``&&`` and the ``||`` before it. ``play.sh`` catches all 18, and none is equal to the
+revision. Nine fail every run, and the other nine are caught by ``start_reset`` after ``config_live`` alone.
+There the revision prints ``SAAA`` for the pause plays of every engine, 43 ``S`` and then 18 ``A`` for the
+sweep, and for both plays with ``roi_q`` full ``idle messages from engines 1, 2, 3 with roi_q_ready low, S on
+engine 3``, slice 0 waiting on engine 0 (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 21
+     - ``!fabric_rst`` stuck at 0 in the set, so no busy bit is set
+     - Caught by every run, the first error in ``workload`` ``sender: idle message for engine 3 before the
+       last packet of slice 0 was sent``
+   * - 22
+     - ``!fabric_rst`` stuck at 1 in the set, which is the base's set
+     - Caught by ``start_reset``, sweep ``SSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSHHHSSSASAAAAAAAAAAAAAAAAAA``, 3
+       errors, the first ``slice 0 on engine 3, fabric reset 15.03 ns after its header word: no idle message
+       for engine 3 within 1000 clk cycles after its release``. A start in the first cycle of ``fabric_rst``,
+       while the header word is still at the head, sets the bit, and the flush leaves ``header_pending``
+       clear, so no release follows.
+   * - 23
+     - ``!fabric_rst`` inverted in the set, so a bit is set only in the first cycle of a fabric reset
+     - As 21
+   * - 24
+     - the ``&&`` before ``!fabric_rst`` turned to ``||``, so every bit is set while ``fabric_rst`` is low
+     - Caught by every run, ``no progress for 30000 cycles``
+   * - 25
+     - the release term stuck at 0, which is the base's release
+     - Caught by ``start_reset``, ``HAAA`` on every engine, sweep
+       ``SSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSSHHHSHHHAAAAAAAAAAAAAAAAA``, ``H on engine 3`` in the second play
+       with ``roi_q`` full, 12 errors, the first ``slice 0 on engine 0, fabric reset with the sender stopped
+       after its header word: no idle message for engine 0 within 1000 clk cycles after its release``
+   * - 26
+     - the release term stuck at 1, so a bit is released in every cycle without a set
+     - As 21
+   * - 27
+     - ``fabric_rst`` stuck at 0 in the release term
+     - As 25
+   * - 28
+     - ``fabric_rst`` stuck at 1 in the release term, so the bit is released in the cycle after its start
+     - As 26
+   * - 29
+     - ``fabric_rst`` inverted in the release term
+     - As 26
+   * - 30
+     - ``header_pending`` stuck at 0
+     - As 25
+   * - 31
+     - ``header_pending`` stuck at 1, so a fabric reset releases the engine of the last header word taken,
+       whatever its state
+     - Caught by the first play of ``start_reset`` with ``roi_q`` full, ``idle messages from engines 0, 1, 2,
+       3 with roi_q_ready low``, 1 error, ``slice 0 waiting on engine 0 behind a full roi_q, fabric reset with
+       the block stopped: idle message for engine 0, whose aborted slice cannot queue its end entries``. The
+       last header word taken was that of slice 0's second packet to engine 0.
+   * - 32
+     - ``header_pending`` inverted, so the release of 31, in the second cycle of ``fabric_rst`` for the engine
+       whose payload word 0 is pending
+     - As 31
+   * - 33
+     - ``target_select[e]`` stuck at 0
+     - As 25
+   * - 34
+     - ``target_select[e]`` stuck at 1, so a fabric reset with ``header_pending`` set releases every engine
+     - Caught by the second play of ``start_reset`` with ``roi_q`` full, ``idle messages from engines 0, 1,
+       2, 3 with roi_q_ready low``, 1 error, ``slice 0 waiting on engine 0 behind a full roi_q, fabric reset at
+       slice 1 on engine 3: idle message for engine 0, whose aborted slice cannot queue its end entries``
+   * - 35
+     - ``target_select[e]`` inverted, so a fabric reset with ``header_pending`` set releases every engine but
+       the one whose payload word 0 is pending
+     - As 25, but ``idle messages from engines 0, 1, 2 with roi_q_ready low, H on engine 3`` in the second
+       play with ``roi_q`` full, 13 errors
+   * - 36
+     - the first ``&&`` of the release term turned to ``||``, so the bit is released in the cycle after its
+       start and at every fabric reset
+     - As 26
+   * - 37
+     - the second ``&&`` of the release term turned to ``||``, so the bit of the engine of the last header
+       word taken is released
+     - As 26
+   * - 38
+     - the ``||`` before the release term turned to ``&&``, so ``engine_done`` releases no bit
+     - As 24
+
+The release of 31, 32 and 34 acts on an engine whose slice has begun, which reports ``done`` after its abort
+anyway. It shows at the ports only when that report comes after ``fabric_rst`` has fallen, because the engine
+cannot queue its end entries, and then the engine's idle message goes out before its end entries are queued.
+Only the plays of ``start_reset`` with ``roi_q`` full reach that state.

@@ -829,13 +829,57 @@ module dingle_ed_tb;
     end
   endtask
 
+  // The sender's next slice start goes to an engine, and words of its first packet are taken. With stop set, the
+  // sender sends no word after them until pause is cleared.
+  task automatic start_reset_launch(input int engine, input int slice, input int words, input bit stop);
+    int taken;
+
+    // starts are let go between edges, so the header is seen on the bus before it is taken
+    #0.1;
+    first_engine = 4'(engine);
+    hold_starts = 1'b0;
+    do begin
+      @(posedge fabric_clk);
+      #0.1;
+    end while (!(start_mark && s_axis_tvalid));
+    hold_starts = 1'b1;
+    first_engine = 4'hf;
+    if (start_slice != 11'(slice) || s_axis_tdata[61:59] != 3'(engine))
+      fail($sformatf("slice %0d started on engine %0d instead of slice %0d on engine %0d", start_slice,
+                     s_axis_tdata[61:59], slice, engine));
+
+    // the pause is set while the last word before it is on the bus
+    taken = 0;
+    forever begin
+      if (stop && taken == words - 1)
+        pause = 1'b1;
+      @(posedge fabric_clk);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        taken++;
+      if (taken == words)
+        break;
+      #0.1;
+    end
+  endtask
+
+  // the outcome of a reset play from the entries of the watched engine
+  function automatic byte start_reset_outcome(input bit hung);
+    if (hung)
+      return "H";
+    if (watch_header < 0 && watch_ends[0] == 0 && watch_ends[1] == 0)
+      return "S";
+    if (watch_header >= 0 && watch_ends[0] == 1 && watch_ends[1] == 1 && watch_entry[0][0][97] &&
+        watch_entry[1][0][97])
+      return "A";
+    return "-";
+  endfunction
+
   // Slice 0 alone on an engine, with fabric_rst_n asserted delay ns after the edge that takes the first words of
   // its first packet. With stop set, the sender sends no word after them until the reset. The outcome is S for a
   // slice without entries, A for one aborted after its header entry, H for an engine that sends no idle message
   // after the reset, and - for anything else.
   task automatic start_reset_play(input int engine, input int words, input bit stop, input real delay,
                                   output byte outcome);
-    int taken;
     int waited;
     bit hung;
     string play;
@@ -853,33 +897,7 @@ module dingle_ed_tb;
     watch_header = -1;
     watch_ends = '{0, 0};
     watch_end = '{-1, -1};
-
-    // starts are let go between edges, so the header is seen on the bus before it is taken
-    #0.1;
-    first_engine = 4'(engine);
-    hold_starts = 1'b0;
-    do begin
-      @(posedge fabric_clk);
-      #0.1;
-    end while (!(start_mark && s_axis_tvalid));
-    hold_starts = 1'b1;
-    first_engine = 4'hf;
-    if (start_slice != 0 || s_axis_tdata[61:59] != 3'(engine))
-      fail($sformatf("slice %0d started on engine %0d instead of slice 0 on engine %0d", start_slice,
-                     s_axis_tdata[61:59], engine));
-
-    // the pause is set while the last word before it is on the bus
-    taken = 0;
-    forever begin
-      if (stop && taken == words - 1)
-        pause = 1'b1;
-      @(posedge fabric_clk);
-      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
-        taken++;
-      if (taken == words)
-        break;
-      #0.1;
-    end
+    start_reset_launch(engine, 0, words, stop);
 
     #(delay) fabric_rst_n = 1'b0;
     pause = 1'b0;
@@ -900,15 +918,7 @@ module dingle_ed_tb;
     settle_queues(16);
     @(negedge clk) close_aborted = 1'b1;
     @(negedge clk) close_aborted = 1'b0;
-    if (hung)
-      outcome = "H";
-    else if (watch_header < 0 && watch_ends[0] == 0 && watch_ends[1] == 0)
-      outcome = "S";
-    else if (watch_header >= 0 && watch_ends[0] == 1 && watch_ends[1] == 1 && watch_entry[0][0][97] &&
-             watch_entry[1][0][97])
-      outcome = "A";
-    else
-      outcome = "-";
+    outcome = start_reset_outcome(hung);
     if (outcome == "-")
       fail($sformatf("%s: %s, %s", play, end_entries(0), end_entries(1)));
   endtask
@@ -921,6 +931,119 @@ module dingle_ed_tb;
       fail($sformatf("slice 0 on engine %0d after a fabric reset: end entries %0d and %0d cycles after the %s",
                      engine, span[0], span[1],
                      $sformatf("header entry, %0d and %0d in the first play", reference[0], reference[1])));
+  endtask
+
+  // Slice 0 is played on the engines other than spare in turn, with roi_q_ready held low, until a play does not
+  // end because the queue is full. Every play that ends is replayed, so slice 1 is the sender's next start.
+  localparam int FILL_PLAYS = 100;
+  localparam int FILL_QUIET = 2000;
+
+  task automatic fill_roi_queue(input int spare, output int waiting);
+    int engine;
+    int quiet;
+    int last_entries;
+
+    waiting = -1;
+    for (int played = 0; played < FILL_PLAYS && waiting < 0; played++) begin
+      engine = played % (ENGINES - 1);
+      if (engine >= spare)
+        engine++;
+      quiet_stream(24);
+      first_engine = 4'(engine);
+      hold_starts = 1'b0;
+      do
+        @(posedge fabric_clk);
+      while (!(start_mark && s_axis_tvalid && s_axis_tready));
+      #0.1 hold_starts = 1'b1;
+      first_engine = 4'hf;
+
+      quiet = 0;
+      last_entries = entries;
+      while (!free_mask[engine] && quiet < FILL_QUIET) begin
+        @(posedge clk);
+        quiet = (entries != last_entries || s_axis_tvalid && s_axis_tready) ? 0 : quiet + 1;
+        last_entries = entries;
+      end
+      if (free_mask[engine]) begin
+        @(negedge fabric_clk);
+        sender.replay();
+      end else begin
+        waiting = engine;
+      end
+    end
+    if (waiting < 0)
+      fail($sformatf("roi_q not full after %0d plays of slice 0 with roi_q_ready low", FILL_PLAYS));
+  endtask
+
+  // A fabric reset while slice 0 waits behind the full roi_q on one engine, with the block stopped or at the start
+  // of slice 1 on the spare engine, the sender stopped after its header word. The waiting slice cannot queue its
+  // end entries, so its engine must send no idle message until roi_q_ready rises, and every other engine must.
+  task automatic full_queue_play(input int spare, input bit start);
+    int waiting;
+    int waited;
+    bit hung;
+    byte outcome;
+    logic [ENGINES-1:0] begun;
+    string play;
+    string idle;
+
+    roi_hold = 1'b1;
+    fill_roi_queue(spare, waiting);
+    if (waiting < 0) begin
+      roi_hold = 1'b0;
+      return;
+    end
+    begun = ~free_mask[ENGINES-1:0];
+    if (start)
+      play = $sformatf("slice 0 waiting on engine %0d behind a full roi_q, fabric reset at slice 1 on engine %0d",
+                       waiting, spare);
+    else
+      play = $sformatf("slice 0 waiting on engine %0d behind a full roi_q, fabric reset with the block stopped",
+                       waiting);
+
+    watch_engine = spare;
+    watch_header = -1;
+    watch_ends = '{0, 0};
+    watch_end = '{-1, -1};
+    if (start)
+      start_reset_launch(spare, 1, 1, 1'b1);
+    else
+      @(posedge fabric_clk);
+    #(PAUSE_RESET_NS) fabric_rst_n = 1'b0;
+    pause = 1'b0;
+    repeat (12) @(posedge fabric_clk);
+    #0.41 fabric_rst_n = 1'b1;
+
+    repeat (RECOVERY_CYCLES) @(posedge clk);
+    idle = "";
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (idle_mask[engine])
+        idle = {idle, idle == "" ? "" : ", ", $sformatf("%0d", engine)};
+      if (begun[engine] && idle_mask[engine])
+        fail($sformatf("%s: idle message for engine %0d, whose aborted slice cannot queue its end entries", play,
+                       engine));
+      else if (!begun[engine] && !idle_mask[engine])
+        fail($sformatf("%s: no idle message for engine %0d within %0d clk cycles after the release", play, engine,
+                       RECOVERY_CYCLES));
+    end
+
+    roi_hold = 1'b0;
+    wait_ready(waited);
+    hung = s_axis_tready !== 1'b1;
+    if (hung) begin
+      fail($sformatf("%s: no idle message for engine %s within %0d clk cycles after roi_q_ready rose, %s", play,
+                     missing_idle(), RECOVERY_CYCLES, "s_axis_tready stays low"));
+      recover_with_core_reset();
+    end
+
+    settle_queues(16);
+    @(negedge clk) close_aborted = 1'b1;
+    @(negedge clk) close_aborted = 1'b0;
+    outcome = start_reset_outcome(hung);
+    $display("NOTE %0.1f ns: %s: idle messages from engines %s with roi_q_ready low, %c on engine %0d", $realtime,
+             play, idle, outcome, spare);
+    if (outcome != "S" && outcome != "H")
+      fail($sformatf("%s: %s, %s", play, end_entries(0), end_entries(1)));
   endtask
 
   task automatic start_reset_sequence();
@@ -959,6 +1082,10 @@ module dingle_ed_tb;
              $realtime, START_FIRST_NS, START_FIRST_NS + real'(START_STEPS - 1) * START_STEP_NS, ENGINES - 1,
              outcomes);
     $display("NOTE s_axis_tready rose at most %0d clk cycles after the release of fabric_rst_n", recovery_most);
+
+    // roi_q full, so that a slice that has begun waits with its engine busy through the reset
+    full_queue_play(ENGINES - 1, 1'b0);
+    full_queue_play(ENGINES - 1, 1'b1);
     watch_engine = -1;
 
     // the whole case after the last reset

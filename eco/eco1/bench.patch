@@ -59,7 +59,7 @@ index 05527be..a9c26c9 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index c57c3c8..6903d0a 100644
+index 9574b64..f937bab 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,7 @@ module dingle_ed_tb;
@@ -70,7 +70,7 @@ index c57c3c8..6903d0a 100644
    string next_test;
    int unsigned seed;
    int reset_at;
-@@ -974,9 +975,125 @@ module dingle_ed_tb;
+@@ -1101,9 +1102,125 @@ module dingle_ed_tb;
      endcase
    endfunction
  
@@ -197,7 +197,7 @@ index c57c3c8..6903d0a 100644
      $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
      sender.read_case(folder);
      scoreboard.read_case(folder);
-@@ -995,6 +1112,7 @@ module dingle_ed_tb;
+@@ -1122,6 +1239,7 @@ module dingle_ed_tb;
        end
        "config_live", "reset_fabric", "reset_core": gap_percent = 8'd5;
        "layer_switch": gap_percent = 8'd20;
@@ -205,7 +205,7 @@ index c57c3c8..6903d0a 100644
        "truncated": begin
          gap_percent = 8'd20;
          spread = 1'b1;
-@@ -1020,6 +1138,8 @@ module dingle_ed_tb;
+@@ -1147,6 +1265,8 @@ module dingle_ed_tb;
        seed = 1;
      if (!$value$plusargs("reset_at=%d", reset_at))
        reset_at = 100;
@@ -214,7 +214,7 @@ index c57c3c8..6903d0a 100644
      if (!$value$plusargs("next=%s", next_test))
        next_test = "";
      read_case(case_name);
-@@ -1079,7 +1199,7 @@ module dingle_ed_tb;
+@@ -1206,7 +1326,7 @@ module dingle_ed_tb;
        scan_mode = 1'b0;
        apply_settings(test_name);
        case (test_name)
@@ -223,7 +223,7 @@ index c57c3c8..6903d0a 100644
          default: ;
        endcase
        @(negedge fabric_clk);
-@@ -1087,6 +1207,7 @@ module dingle_ed_tb;
+@@ -1214,6 +1334,7 @@ module dingle_ed_tb;
        case (test_name)
          "end_reset": end_reset_sequence();
          "start_reset": start_reset_sequence();

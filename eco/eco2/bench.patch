@@ -28,7 +28,7 @@ index 05527be..0b0c0aa 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/dingle_ed_tb.sv b/tb/dingle_ed_tb.sv
-index c57c3c8..b549509 100644
+index 9574b64..decbb90 100644
 --- a/tb/dingle_ed_tb.sv
 +++ b/tb/dingle_ed_tb.sv
 @@ -7,6 +7,7 @@ module dingle_ed_tb;
@@ -55,7 +55,7 @@ index c57c3c8..b549509 100644
      .tables_kept      (tables_kept),
      .late_tail        (late_tail),
      .s_axis_tdata     (s_axis_tdata),
-@@ -974,9 +977,183 @@ module dingle_ed_tb;
+@@ -1101,9 +1104,183 @@ module dingle_ed_tb;
      endcase
    endfunction
  
@@ -240,7 +240,7 @@ index c57c3c8..b549509 100644
      $display("NOTE %0.1f ns: case %s from %s", $realtime, name, folder);
      sender.read_case(folder);
      scoreboard.read_case(folder);
-@@ -1004,6 +1181,12 @@ module dingle_ed_tb;
+@@ -1131,6 +1308,12 @@ module dingle_ed_tb;
          gap_percent = 8'd10;
          junk_percent = 8'd15;
        end
@@ -253,7 +253,7 @@ index c57c3c8..b549509 100644
        "idle": hold_starts = 1'b1;
        default: ;
      endcase
-@@ -1020,6 +1203,8 @@ module dingle_ed_tb;
+@@ -1147,6 +1330,8 @@ module dingle_ed_tb;
        seed = 1;
      if (!$value$plusargs("reset_at=%d", reset_at))
        reset_at = 100;
@@ -262,7 +262,7 @@ index c57c3c8..b549509 100644
      if (!$value$plusargs("next=%s", next_test))
        next_test = "";
      read_case(case_name);
-@@ -1080,6 +1265,10 @@ module dingle_ed_tb;
+@@ -1207,6 +1392,10 @@ module dingle_ed_tb;
        apply_settings(test_name);
        case (test_name)
          "end_reset", "start_reset": hold_starts = 1'b1;
@@ -273,7 +273,7 @@ index c57c3c8..b549509 100644
          default: ;
        endcase
        @(negedge fabric_clk);
-@@ -1087,6 +1276,7 @@ module dingle_ed_tb;
+@@ -1214,6 +1403,7 @@ module dingle_ed_tb;
        case (test_name)
          "end_reset": end_reset_sequence();
          "start_reset": start_reset_sequence();

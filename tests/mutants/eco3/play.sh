@@ -1,5 +1,5 @@
 #!/bin/bash
-# plays mutants of eco3's abort override through every testbench run: play.sh [PATCH...]
+# plays mutants of eco3's change through every testbench run: play.sh [PATCH...]
 # WORK is the scratch folder (build/mutants-eco3), SIM_THREADS the simulator's threads (4)
 set -euo pipefail
 
