@@ -139,7 +139,7 @@ pass it. The outcomes below are from the simulator on the RTL of each design at 
    * - base
      - ``HAAA``
      - ``H`` for the resets from 14.83 to 16.63 ns after the edge that takes the header word
-     - Fails with 14 errors, the first ``slice 0 on engine 0, fabric reset with the sender stopped after its
+     - Fails with 16 errors, the first ``slice 0 on engine 0, fabric reset with the sender stopped after its
        header word: no idle message for engine 0 within 1000 clk cycles after its release, s_axis_tready stays
        low``.
    * - ``eco1``, ``eco2``, ``eco3``

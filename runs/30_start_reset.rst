@@ -41,7 +41,10 @@ that engine must decode.
 
 ``H`` marks a play after which an engine sent no idle message, ``S`` a slice without entries and ``A`` an
 aborted slice. On the base the sweep gives ``H`` for the resets from 14.83 to 16.63 ns after the header word
-(14.43 to 16.03 ns at 0.8 ns). The run's simulated time grew from 10 to 57 us, and its RTL simulation from
+(14.43 to 16.03 ns at 0.8 ns). Hand-drawn mutants of the fix (``tests/mutants/eco3``, 21 to 38) left three
+survivors at first, which release an engine whose slice has begun. The test then gained two plays with
+``roi_q_ready`` held low, in which an engine that waits behind the full queue must send no idle message
+(commit ``0abccb4``). Every mutant is caught, and the base then fails the run with 16 errors. The run's simulated time grew from 10 to 57 us, and its RTL simulation from
 0.18 to 0.62 s.
 
 The fix
