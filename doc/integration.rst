@@ -175,7 +175,7 @@ replace another without a change to the SoC floorplan. Their netlists, Liberty v
    * - eco2
      - When the offset reaches the range, the engine abandons the slice, and its end entries on both queues
        carry the aborted bit and the error bit (tag bit 117).
-     - once the reconstruction team approves the error tag. It has the change of eco3.
+     - once the reconstruction team approves the error tag. It has the changes of eco3.
 
 Each revision was built from the routed base by its script and signed off with the base's limits. The
 figures and the state of each are in the README and in ``runs/``. Each late change stays within 300 cells

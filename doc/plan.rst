@@ -637,7 +637,7 @@ engine field of a header has 3 bits, so seven engines remain addressable, and th
 Speed grade 1.25 GHz
 --------------------
 
-The speed grade ``dingle_ed-1g25`` is today's function, the base RTL with the end-entry change of eco3,
+The speed grade ``dingle_ed-1g25`` is today's function, the base RTL with the changes of eco3,
 implemented flat at a core clock of 1.25 GHz (800 ps). It keeps the base's die and core outline, its pin
 positions and order, and its M8 and M9 grid with the same feed points, so it takes the base's place in the
 SoC without a change to the floorplan. ``ENGINES`` is 4, with the same 16 scan chains and root clock gates.
@@ -653,7 +653,7 @@ placer follows the netlist. Synthesis, placement, clock tree and routing are the
      - ``dingle_ed-1g25``
    * - Function
      - base RTL
-     - base RTL with the change of eco3
+     - base RTL with the changes of eco3
    * - ``clk``
      - 1.11 GHz (900.9 ps)
      - 1.25 GHz (800 ps)

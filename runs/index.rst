@@ -305,6 +305,15 @@ records hold the cause, the fix and the report lines.
      - the grade 15 gcell edges over the adjusted capacity by a track, all with free tracks
      - 0
      - 12,239, 12,277, 12,245, 11,337 cells
+   * - :doc:`31_release_1_4`
+     - ``195f70b``
+     - release 1.4, make signoff as committed: the grade, eco1, eco2 and eco3 SIGNOFF PASS, the base SIGNOFF OPEN on its listed end_reset and start_reset rows, 52 passed and 0 failed
+     - +84.7, +53.8, +86.3, +86.3, +86.3
+     - 0
+     - +7.9, +5.0, +8.6, +7.9, +7.9 (FF)
+     - as in run 30
+     - 0
+     - 12,237, 11,337, 12,277, 12,245, 12,239 cells
 
 ``signoff.csv`` holds the figures of the last runs made with ``--record``: run 10 for the base, and run 30
 for the layout figures and cell counts of eco1, eco2, eco3 and the speed grade, whose bench figures are those
