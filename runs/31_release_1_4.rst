@@ -100,5 +100,7 @@ the time of run 29's: the base's layout 91 s against 7.5 min, and the five sign-
 Not run
 -------
 
-``make ci`` was not run for this commit, so its time in the README is that of ``2f7f3f0``. The hand-drawn
-mutants of ``tests/mutants/eco3`` are not part of ``make signoff`` and were played in run 30.
+``make ci`` is not part of the release. It ran afterwards in a fresh clone of ``aa0efe1``, which adds only
+this record and documents to the release commit, with an empty ``HOME``: 25 of 25 steps passed in 441 s.
+The hand-drawn mutants of ``tests/mutants/eco3`` are not part of ``make signoff`` either, and were played at
+``0abccb4``.
